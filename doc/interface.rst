@@ -1089,6 +1089,9 @@ alone. A tile counts as raw when its size is 0, and a dropped tile still counts 
      - unknown packet type
    * - 6
      - a reset of clk_fab lost data
+   * - 7
+     - a partition reported an internal overflow on st_error, or a coder result word arrived where a
+       head beat was due (the word is discarded); never set in normal operation
 
 Each error event is reported in the first status record formed after it. Flags 0 to 5 of a frame's
 input therefore reach that frame's record of kind 0 unless a resume record comes first, flags of
