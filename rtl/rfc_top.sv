@@ -440,6 +440,7 @@ module rfc_top (
   rfc_top_decoder u_decoder (
     .clock           (clk_core),
     .reset           (core_reset),
+    .port_reset      (!core_reset_sync_n),
     .scan_en         (scan_en),
     .pix_valid       (pix_valid),
     .pix_cfg         (pix_cfg),
@@ -518,6 +519,7 @@ module rfc_top (
   rfc_top_output u_output (
     .clk_fab       (clk_fab),
     .fab_reset     (fab_reset),
+    .port_reset    (!fab_reset_sync_n),
     .scan_en       (scan_en),
     .read_valid    (read_valid),
     .read_data     (read_data),

@@ -1,6 +1,7 @@
 module rfc_top_decoder (
   input  logic         clock,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
   input  logic         pix_valid,
   input  logic         pix_cfg,
@@ -138,11 +139,19 @@ module rfc_top_decoder (
     if (reset) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      pix_ready  <= 1'b0;
     end else begin
       main_valid <= main_take ? (skid_valid || arrive) : 1'b1;
       skid_valid <= skid_valid_next;
-      pix_ready  <= !skid_valid_next;
+    end
+  end
+
+  // pix_ready takes the reset a cycle ahead of the logic behind it, so that
+  // no beat is accepted at an edge where that logic is already in reset
+  always_ff @(posedge clock) begin
+    if (reset || port_reset) begin
+      pix_ready <= 1'b0;
+    end else begin
+      pix_ready <= !skid_valid_next;
     end
   end
 

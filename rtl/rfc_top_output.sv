@@ -1,6 +1,7 @@
 module rfc_top_output (
   input  logic         clk_fab,
   input  logic         fab_reset,
+  input  logic         port_reset,
   input  logic         scan_en,
   input  logic         read_valid,
   input  logic [130:0] read_data,
@@ -24,8 +25,9 @@ module rfc_top_output (
   assign read_take = read_valid && !abort_valid && free;
   assign load = abort_take || read_take;
 
+  // m_axis_tvalid takes the reset a cycle ahead of the logic behind it
   always_ff @(posedge clk_fab) begin
-    if (fab_reset) begin
+    if (fab_reset || port_reset) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
       m_axis_tuser  <= 2'd0;
