@@ -76,7 +76,9 @@
   "spec": "doc/specification.rst",
   "model": "model/rfc_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

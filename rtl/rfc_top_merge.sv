@@ -303,7 +303,11 @@ module rfc_top_merge (
       size_due     <= 1'b0;
       status_due   <= 1'b0;
     end else if (complete) begin
-      size_record[4 * tile_index[4:0] +: 4] <= tile_size;
+      for (int nibble = 0; nibble < 32; nibble++) begin
+        if (tile_index[4:0] == 5'(nibble)) begin
+          size_record[4 * nibble +: 4] <= tile_size;
+        end
+      end
       if (tile_frame_last || (tile_index[4:0] == 5'd31)) begin
         size_due <= 1'b1;
       end

@@ -35,6 +35,15 @@ load_ff = 4.0
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
+# the coders' macros, which the bench simulates around the front end
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
