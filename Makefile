@@ -1,0 +1,136 @@
+LEVELS := rfc_coder rfc_frontend rfc_top
+PARTITIONS := rfc_coder rfc_frontend
+
+# LANES overrides the front end's lane count for sizing runs only, which
+# then build in a folder of their own; the committed default is the RTL's.
+LANES ?=
+BUILD ?= $(if $(LANES),build/lanes$(LANES),build)
+BLOCK_BUILD ?= $(BUILD)
+RTL ?= rtl
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+export FLOW_HOME PLATFORM_DIR THREADS BLOCK_BUILD LANES
+
+.PHONY: all synth floorplan place ci-flow clean-flow
+.PHONY: $(foreach target,synth floorplan gpl place,$(addprefix $(target)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS))
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+
+all: place
+
+# flow
+
+# sources of each level; the top parses the partitions but keeps them as black boxes
+common_rtl = $(filter-out $(RTL)/rfc_coder% $(RTL)/rfc_frontend% $(RTL)/rfc_top%,$(sort $(wildcard $(RTL)/*.sv)))
+rtl_rfc_coder = $(common_rtl) $(sort $(wildcard $(RTL)/rfc_coder*.sv))
+rtl_rfc_frontend = $(common_rtl) $(sort $(wildcard $(RTL)/rfc_frontend*.sv))
+rtl_rfc_top = $(sort $(wildcard $(RTL)/*.sv))
+constraints = constraints/$1.func.sdc constraints/$1.shift.sdc constraints/$1.sdc
+
+# inputs of each stage, beside the stamp of the stage before
+stages := synth floorplan pins halos pdn global_place detail_place image views
+inputs_synth = flow/synth.tcl flow/$1/settings.tcl $(rtl_$1)
+inputs_floorplan = flow/util.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/$1/settings.tcl flow/$1/macros.tcl \
+  $(wildcard flow/$1/outline.tcl) \
+  $(call constraints,$1) $(if $(filter rfc_top,$1),$(foreach block,$(PARTITIONS),$(BLOCK_BUILD)/$(block)/stamps/views))
+inputs_pins = flow/util.tcl flow/pins.tcl flow/$1/settings.tcl flow/$1/pins.tcl
+inputs_halos = flow/util.tcl flow/halos.tcl flow/$1/settings.tcl $(wildcard flow/$1/halos.tcl)
+inputs_pdn = flow/util.tcl flow/pdn.tcl flow/$1/settings.tcl flow/partition_grid.tcl $(wildcard flow/$1/grid.tcl)
+inputs_global_place = flow/util.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_detail_place = flow/util.tcl flow/detail_place.tcl flow/timing_reports.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_image = flow/util.tcl flow/image.tcl
+inputs_views = flow/util.tcl flow/views.tcl flow/$1/settings.tcl $(call constraints,$1)
+
+# Stamps are brought up to date while make reads this file, the partitions
+# before the top and each stage after the one it follows.
+follows_floorplan := synth
+follows_pins := floorplan
+follows_halos := pins
+follows_pdn := halos
+follows_global_place := pdn
+follows_detail_place := global_place
+follows_image := detail_place
+follows_views := detail_place
+stamp_text_synth = lanes $(LANES)
+update_stamp = $(shell flow/stamp.sh $(BUILD)/$1/stamps/$2 "$(stamp_text_$2)" $(call inputs_$2,$1) \
+  $(if $(follows_$2),$(BUILD)/$1/stamps/$(follows_$2)))
+$(foreach level,$(LEVELS),$(foreach stage,$(stages),$(call update_stamp,$(level),$(stage))))
+
+define run_stage
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "$* $1"
+	@start=$$(date +%s); \
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $2 > $(BUILD)/$*/logs/$1.log 2>&1 || \
+	  { tail -n 40 $(BUILD)/$*/logs/$1.log; echo "$* $1 failed, see $(BUILD)/$*/logs/$1.log"; exit 1; }; \
+	echo "$1 $$(($$(date +%s) - start)) s" > $(BUILD)/$*/logs/$1.time
+endef
+openroad_stage = $(call run_stage,$1,$(OPENROAD) -no_init -exit flow/$1.tcl)
+
+# synthesis
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
+	$(call run_stage,synth,RTL_FILES="$(rtl_$*)" $(YOSYS) -c flow/synth.tcl)
+
+# floorplan: outline, tracks, scan flops, macros
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/stamps/floorplan | $(BUILD)/%/1_synth.v
+	$(call openroad_stage,floorplan)
+
+# pins
+$(BUILD)/%/2_2_pins.odb: $(BUILD)/%/stamps/pins | $(BUILD)/%/2_1_floorplan.odb
+	$(call openroad_stage,pins)
+
+# halos and blockages
+$(BUILD)/%/2_3_halos.odb: $(BUILD)/%/stamps/halos | $(BUILD)/%/2_2_pins.odb
+	$(call openroad_stage,halos)
+
+# taps and power grid
+$(BUILD)/%/2_4_pdn.odb: $(BUILD)/%/stamps/pdn | $(BUILD)/%/2_3_halos.odb
+	$(call openroad_stage,pdn)
+
+# global placement, scan stitching and electrical repair
+$(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/stamps/global_place | $(BUILD)/%/2_4_pdn.odb
+	$(call openroad_stage,global_place)
+
+# detailed placement, setup repair and the placed reports
+$(BUILD)/%/3_2_detail_place.odb: $(BUILD)/%/stamps/detail_place | $(BUILD)/%/3_1_global_place.odb
+	$(call openroad_stage,detail_place)
+
+$(BUILD)/%/reports/placed.png: $(BUILD)/%/stamps/image | $(BUILD)/%/3_2_detail_place.odb
+	$(call run_stage,image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl)
+
+# partition views for the top, one corner a session
+$(BUILD)/%/views/done: $(BUILD)/%/stamps/views | $(BUILD)/%/3_2_detail_place.odb
+	$(call run_stage,views_ss,CORNER=SS $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,views_tt,CORNER=TT $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,views_ff,CORNER=FF $(OPENROAD) -no_init -exit flow/views.tcl)
+	@touch $@
+
+# The top places the partitions by their views, built here unless
+# BLOCK_BUILD names a folder of finished ones.
+ifeq ($(BLOCK_BUILD),$(BUILD))
+$(BUILD)/rfc_top/2_1_floorplan.odb: | $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/done)
+endif
+
+# targets by level
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_4_pdn.odb
+$(addprefix gpl-,$(LEVELS)): gpl-%: $(BUILD)/%/3_1_global_place.odb
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/3_2_detail_place.odb $(BUILD)/%/reports/placed.png
+$(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/%/views/done
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# CI: the main partition through global placement, from a clean folder
+ci-flow:
+	rm -rf $(BUILD)/rfc_coder
+	$(MAKE) THREADS=4 gpl-rfc_coder
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+include mk/checks.mk
