@@ -1,0 +1,22 @@
+# ports
+set_load 4 [all_outputs]
+# Timing views are written without a driving cell, since write_timing_model
+# would add its delay to every arc of the view.
+if {![info exists abstract_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max $port_delay [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $port_delay [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the macros have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]

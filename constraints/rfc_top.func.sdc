@@ -1,0 +1,18 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+set_clock_uncertainty -setup 40 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+create_clock -name clk_fab -period 1667 [get_ports clk_fab]
+set_clock_uncertainty -setup 50 [get_clocks clk_fab]
+set_clock_uncertainty -hold 10 [get_clocks clk_fab]
+
+# functional mode: scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: the reset trees behind their synchronizers
+set_case_analysis 0 [get_ports test_mode]
+
+# scan and test ports, 60% of the core period outside
+set test_delay 750
+source constraints/rfc_top.sdc

@@ -1,0 +1,46 @@
+# synthesis
+set macro_masters {fakeregfile_64x64 fakeram7_64x256 fakeregfile_128x64}
+set block_masters {}
+set synth_blackboxes {}
+set synth_booth 1
+set abc_period_ps 1250
+
+# floorplan
+# The core is (cells after scan replacement + macros) / 50% of the
+# synthesized netlist, at the plan's aspect of 117 by 94 um, on the site and
+# row grid.
+set die_width 114.264
+set die_height 92.34
+set core_margin 1.08
+set target_utilization 50
+set slice_gap 1.08
+
+# pins
+# INIT's pins face east; its escape band is kept free of signal pins.
+set init_escape 10.0
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+
+# halos and blockages
+set macro_halo 2.0
+set hold_band 5.0
+set hold_band_density 50
+
+# taps and power grid
+set grid_script flow/partition_grid.tcl
+set grid_pitch 5.4
+set macro_strap_pitch 2.16
+
+# placement
+set place_density 0.62
+set place_padding 1
+# scan port bits of each clock domain, and the row height of the serpentine
+set scan_chains {clk_core {0 1 2 3}}
+set scan_row_pitch 2.7
+set asynchronous_inputs {}
+set loop_registers {range_loop {u_range.rng[*}}
+
+# routing
+set max_routing_layer M6
+set signal_layers M2-$max_routing_layer
+set clock_layers M4-$max_routing_layer

@@ -1,0 +1,39 @@
+# synthesis
+set macro_masters {}
+set block_masters {rfc_coder rfc_frontend}
+set synth_blackboxes {rfc_coder rfc_frontend}
+set synth_booth 0
+set abc_period_ps 1250
+
+# floorplan
+# Partitions sit flush with the core, the north row against the north edge
+# and the south row against the south edge. The die follows from their
+# outlines, two plain channels and the spine (outline.tcl).
+set core_margin 1.08
+set channel_width 10.0
+set spine_height 20.0
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# halos and blockages
+set macro_halo 2.0
+
+# taps and power grid
+set grid_script flow/rfc_top/grid.tcl
+
+# placement
+set place_density 0.62
+set place_padding 1
+# scan port bits of each clock domain, and the row height of the serpentine
+set scan_chains {clk_core {20 21 22 23} clk_fab {24}}
+set scan_row_pitch 2.7
+# bounded by set_max_delay in the constraints, with no input delay
+set asynchronous_inputs {rst_core_n rst_fab_n}
+set loop_registers {}
+
+# routing
+set max_routing_layer M7
+set signal_layers M2-$max_routing_layer
+set clock_layers M4-$max_routing_layer
