@@ -142,10 +142,10 @@ are given by the scan insertion report.
    * - [19:16]
      - u_frontend
      - clk_core
-   * - [22:20]
+   * - [23:20]
      - rfc_top
      - clk_core
-   * - [23]
+   * - [24]
      - rfc_top
      - clk_fab
 

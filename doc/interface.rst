@@ -52,12 +52,12 @@ Top ports
      - 1 in shift mode, the reset tree then follows the reset pins
    * - scan_in
      - in
-     - 24
+     - 25
      -
      - one bit a chain (integration notes, section Modes and scan)
    * - scan_out
      - out
-     - 24
+     - 25
      -
      - one bit a chain
    * - pix_valid
@@ -217,7 +217,7 @@ payload bytes 8w to 8w + 7, byte 8w in bits [7:0].
 rfc_frontend
 ~~~~~~~~~~~~
 
-The front end has the parameter LANES (default 8, legal 4 to 8), which changes no port and no output.
+The front end has the parameter LANES (default 4, legal 4 to 8), which changes no port and no output.
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,10 @@ counts after hold repair will be measured and recorded in the run table.
 
 The front end's lane count LANES (legal 4 to 8, planned 8) is the sizing parameter, because the
 analysis lanes move the front end's size most. LANES is set from the placed cells of every level
-with the expected hold buffers added, to bring the total nearest 112,000. The sign-off cell ceilings
+with the expected hold buffers added, to bring the total nearest 112,000. The first placement at
+8 lanes gave 17,351 cells in each coder, 27,156 in the front end and 21,677 in the top, 118,259 in
+all before about 16,100 hold buffers, so every lane count lies above 112,000 and LANES is 4, the
+count nearest it (run record, section Sizing). The sign-off cell ceilings
 of 42,000 (coder), 36,000 (front end) and 20,000 (top) are twice each estimate, since synthesis
 settings alone move a count by half. The planned sizes are held by the counts above and by the
 outline goals that join the limits at RTL freeze.
@@ -389,7 +392,7 @@ Their sides and counts follow from the data flow.
      - 6
      -
      - south
-   * - scan_in, scan_out (24 chains)
+   * - scan_in, scan_out (25 chains)
      - 48
      -
      - south
@@ -664,7 +667,7 @@ Test and power
 Every flip-flop but the four in the two reset synchronizers is a scan flop. The kit's scan flop
 (SDFH) has only QN, so the chains invert at each stage. Chains are per level and per clock domain,
 at most about 2,000 flops, stitched by location, and every partition chain reaches its own pair of
-top scan ports. Each partition has 4 chains, and the top has 3 in clk_core and 1 in clk_fab, 24 in
+top scan ports. Each partition has 4 chains, and the top has 4 in clk_core and 1 in clk_fab, 25 in
 all. The chain lengths will be measured at scan insertion.
 
 Each partition's clock enters through a root gate (u_root_gate) that opens while the partition has

@@ -1,5 +1,5 @@
 module rfc_frontend #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -5,8 +5,8 @@ module rfc_top (
   input  logic         rst_fab_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out,
+  input  logic [24:0]  scan_in,
+  output logic [24:0]  scan_out,
   input  logic         pix_valid,
   input  logic         pix_cfg,
   input  logic         pix_last,
@@ -242,7 +242,20 @@ module rfc_top (
       res_first_q[coder]      <= frontend_res_first[coder];
       res_pred_q[coder]       <= frontend_res_pred[coder];
       res_raw_q[coder]        <= frontend_res_raw[coder];
-      res_frame_last_q[coder] <= frontend_res_frame_last[coder];
+    end
+
+    // A frame ends on a lower tile, which goes to coder 1 or 3, so coders 0
+    // and 2 never take a frame's last tile.
+    if (coder % 2 == 1) begin : g_frame_last
+      logic frame_last_q;
+
+      always_ff @(posedge clk_core) begin
+        frame_last_q <= frontend_res_frame_last[coder];
+      end
+
+      assign res_frame_last_q[coder] = frame_last_q;
+    end else begin : g_no_frame_last
+      assign res_frame_last_q[coder] = 1'b0;
     end
 
     rfc_clock_gate u_cb_gate (
@@ -434,7 +447,7 @@ module rfc_top (
   );
 
   // the top's own chains are stitched in the flow
-  assign scan_out[23:20] = 4'd0;
+  assign scan_out[24:20] = 5'd0;
 
   // packet decoder
   rfc_top_decoder u_decoder (

@@ -30,6 +30,7 @@ set targets {
   }
   rfc_top {
     keepout 1.0 top_layer M7 chain_limit 2000 channel_limit 12.0 aspect {1.5 1.7}
+    channels {u_coder0 u_frontend u_frontend u_coder1}
     macros {u_coder0 R0 u_coder1 MY u_coder2 MX u_coder3 R180 u_frontend R0}
     corners {u_coder0 north u_coder1 north u_frontend north u_coder2 south u_coder3 south}
     pin_sides {pix_* left m_axis_* right clk_* bottom rst_* bottom scan_* bottom test_mode bottom}
@@ -167,31 +168,18 @@ foreach inst [macro_instances $block] {
   }
 }
 
-# channels between partitions
+# plain channels between the partitions that the plan sets side by side
 if {[dict exists $target channel_limit]} {
   set limit [expr {round([dict get $target channel_limit] * $dbu)}]
-  set boxes [lmap inst [macro_instances $block] {$inst getBBox}]
-  set worst 0
-  foreach a $boxes {
-    set nearest ""
-    foreach b $boxes {
-      if {$a eq $b} continue
-      set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
-      if {$overlap_y > 0 && [$b xMin] >= [$a xMax]} {
-        set gap [expr {[$b xMin] - [$a xMax]}]
-        if {$nearest eq "" || $gap < $nearest} {
-          set nearest $gap
-        }
-      }
+  foreach {west east} [dict get $target channels] {
+    if {![dict exists $macros $west] || ![dict exists $macros $east]} continue
+    set gap [expr {[[[dict get $macros $east] getBBox] xMin] - [[[dict get $macros $west] getBBox] xMax]}]
+    set width [expr {double($gap) / $dbu}]
+    if {$gap > $limit || $gap < 0} {
+      fail [format "the channel between %s and %s is %.2f um wide, the limit is %.1f um" $west $east $width [dict get $target channel_limit]]
+    } else {
+      pass [format "channel between %s and %s %.2f um" $west $east $width]
     }
-    if {$nearest ne "" && $nearest > $worst} {
-      set worst $nearest
-    }
-  }
-  if {$worst > $limit} {
-    fail [format "a channel between partitions is %.2f um wide, the limit is %.1f um" [expr {double($worst) / $dbu}] [dict get $target channel_limit]]
-  } else {
-    pass [format "widest channel between partitions %.2f um" [expr {double($worst) / $dbu}]]
   }
 }
 

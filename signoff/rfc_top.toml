@@ -46,3 +46,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# Scan flops time SI in the functional mode and D in the shift mode, so every
+# port keeps a budget in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]

@@ -460,8 +460,13 @@ def workload():
     segment = case.segment()
     segment.send(model.cdf_packet(ROWS))
     base = len(segment.beats)
-    segment.measure(base + 8 * model.PAIR_BEATS, base + 16 * model.PAIR_BEATS, base + 24 * model.PAIR_BEATS, 16)
-    segment.send(frame([two_symbol_tile(generator) for _ in range(56)]))
+    # The steady state repeats every six pairs (twelve tiles), so the
+    # throughput window covers two whole periods, pairs 10 to 22.
+    segment.measure(base + 8 * model.PAIR_BEATS, base + 10 * model.PAIR_BEATS, base + 22 * model.PAIR_BEATS, 24)
+    # Four tiles, one for each coder, repeat, so the steady state is periodic
+    # and a window of whole periods measures the coders' pace exactly.
+    pattern = [two_symbol_tile(generator) for _ in range(4)]
+    segment.send(frame([pattern[tile % 4] for tile in range(56)]))
     segment.drain()
     segment.idle_window(200, 1200)
     return case
