@@ -52,7 +52,7 @@ counts after hold repair will be measured and recorded in the run table.
 The front end's lane count LANES (legal 4 to 8, planned 8) is the sizing parameter, because the
 analysis lanes move the front end's size most. LANES is set from the placed cells of every level
 with the expected hold buffers added, to bring the total nearest 112,000. The first placement at
-8 lanes gave 17,351 cells in each coder, 27,156 in the front end and 21,677 in the top, 118,259 in
+8 lanes gave 17,351 cells in each coder, 27,156 in the front end and 21,677 in the top, 118,237 in
 all before about 16,100 hold buffers, so every lane count lies above 112,000 and LANES is 4, the
 count nearest it (run record, section Sizing). The sign-off cell ceilings
 of 42,000 (coder), 36,000 (front end) and 20,000 (top) are twice each estimate, since synthesis

@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one flow run, with the figures of its last stage at the SS corner (5% derate on cells
+and nets, 10% on the macros, clock uncertainty, ideal clocks). Overflow is the global-route
+estimate after detailed placement. No run has been routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - utilization
+   * - c8312cc, LANES 8
+     - rfc_coder
+     - detailed placement
+     - +3.6
+     - 0
+     - +24.7
+     - 0
+     - not routed
+     - 17,351
+     - 2,295
+     - 50.5%
+   * - c8312cc, LANES 8
+     - rfc_frontend
+     - detailed placement
+     - +183.7
+     - 0
+     - +26.6
+     - 0
+     - not routed
+     - 27,156
+     - 3,996
+     - 53.4%
+   * - c8312cc, LANES 8
+     - rfc_top
+     - global placement, stopped
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 21,364 (synthesis)
+     - 
+     - 
+   * - f764c16, LANES 4
+     - rfc_frontend
+     - detailed placement
+     - +194.1
+     - 0
+     - +27.8
+     - 0
+     - not routed
+     - 23,597
+     - 3,602
+     - 53.4%
+   * - f764c16, LANES 4
+     - rfc_top
+     - detailed placement
+     - +122.3
+     - 0
+     - +33.4
+     - 0
+     - not routed
+     - 21,271
+     - 3,945
+     - 77.0% (partitions count as macros)
+
+Records:
+
+- Sizing of the front end's lanes (sizing.rst) sets LANES to 4 from the first placed counts.
+- Bench bring-up (bench-bringup.rst) gives the three faults that the first whole-RTL bench runs
+  showed and their fixes.
+- Trial placement (trial-placement.rst) gives each level's placed timing, its worst paths and
+  the range loop of review finding R9.
+
+The layout pictures of the placed levels are in images/.
