@@ -1,7 +1,7 @@
 # tests and checks of the project; sign-off itself is the installed signoff command
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 4
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,mutants
 
@@ -9,7 +9,7 @@ CI_CHECKS ?= lock,design,bench,mutants
 
 # the README's test command
 ci: model-test
-	$(MAKE) ci-signoff
+	$(MAKE) -j3 ci-signoff
 	$(MAKE) BUILD=$(CI_DIR) ci-flow
 	$(MAKE) BUILD=$(CI_DIR) ci-floorplan
 	$(MAKE) BUILD=$(CI_DIR) ci-early
