@@ -3,8 +3,9 @@ jewelweed-rfc design review
 
 The plan was reviewed before design work by working concrete cases through it step by step and
 recomputing its budgets, and every fault that could be shown with a failing case was fixed in the
-plan (R1 to R12). A second reading of the plan against the requirements gave five more cases, which
-were settled in the specification without being run (SR1 to SR5).
+plan (R1 to R12). A second reading of the plan against the requirements gave five more cases (SR1 to
+SR5). Each was settled in the specification and the reference model, built into the RTL and given
+a bench run, except where the row below says otherwise.
 
 Bench runs are named as in the verification plan, section Bench runs. A run marked "to be run" is a
 later flow or sign-off run.
@@ -136,8 +137,9 @@ later flow or sign-off run.
      - serious
      - On its own reset a side stops at once but keeps its pointer until it sees the other side
        held, and the minimum reset length covers this handshake.
-     - reset_core and reset_both runs, assertion that a pointer clears only while the other side's
-       held flag is seen, crossings check
+     - reset_core and reset_both runs, which show the order of records around the handshake; the
+       race itself needs a synchronizer that takes a changing bit a cycle late, which the zero-delay
+       bench lacks, so no committed run shows this case yet (verification plan, Known weaknesses)
    * - SR5
      - Tiles 0 to 4 of a group have been sent when rst_core_n alone is asserted between packets,
        so no abort is sent and the sink takes the next frame's tile 0 as tile 5.
