@@ -67,6 +67,7 @@
       "+test=sizes",
       "+test=errors",
       "+test=contexts",
+      "+test=carries",
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_both",

@@ -403,6 +403,220 @@ def random_frame(generator, pairs):
     return frame([random_tile(generator) for _ in range(2 * pairs)])
 
 
+# tiles that steer the range coder
+
+# Coding a residual narrows the coder's interval [low, low + rng). While the
+# interval holds a byte boundary, every byte that leaves after the pending one
+# is 0xFF, so the run grows until the interval falls wholly to one side of the
+# boundary. The residuals that keep a chosen target value inside the interval
+# are found by decoding that value, symbol by symbol.
+
+# Interval ends are integers in units of 2^-SCALE, finer than any tile's total normalizing shift.
+SCALE = 6000
+
+
+class TileCoder:
+    def __init__(self, rows):
+        self.boundaries = [list(row[0]) for row in rows]
+        self.counts = [row[1] for row in rows]
+        self.rng = 32768
+        self.low = 0
+        self.shift = 0
+        self.classes = []
+
+    def copy(self):
+        other = TileCoder.__new__(TileCoder)
+        other.boundaries = [list(row) for row in self.boundaries]
+        other.counts = list(self.counts)
+        other.rng = self.rng
+        other.low = self.low
+        other.shift = self.shift
+        other.classes = list(self.classes)
+        return other
+
+    def unit(self):
+        return 1 << (SCALE - self.shift)
+
+    def interval(self):
+        return self.low, self.low + self.rng * self.unit()
+
+    def context(self, position):
+        left = model.LEFT[position]
+        above = model.ABOVE[position]
+        left_class = self.classes[left] if left >= 0 else 0
+        above_class = self.classes[above] if above >= 0 else 0
+        plane = model.PLANE[position]
+        if plane == 0:
+            return 8 * min(above_class, 3) + min(left_class, 7)
+        return (32, 48)[plane - 1] + 4 * min(above_class, 3) + min(left_class, 3)
+
+    def part(self, fl, fh, symbol, last):
+        u, v = model.symbol_bounds(self.rng, fl, fh, symbol, last)
+        low = self.low + (self.rng - u) * self.unit()
+        return low, u - v
+
+    def code(self, fl, fh, symbol, last):
+        self.low, width = self.part(fl, fh, symbol, last)
+        normalize = 16 - width.bit_length()
+        self.rng = width << normalize
+        self.shift += normalize
+
+    def holds(self, fl, fh, symbol, last, target):
+        low, width = self.part(fl, fh, symbol, last)
+        return low <= target < low + width * self.unit()
+
+    def code_residual(self, position, residual):
+        context = self.context(position)
+        row = self.boundaries[context]
+        symbol = model.class_of(abs(residual))
+        self.code(*model.class_interval(row, symbol), symbol, 15)
+        self.boundaries[context], self.counts[context] = model.adapt_row(row, self.counts[context], symbol, context)
+        for width, value in model.suffix_chunks(residual):
+            self.code(*model.suffix_interval(width, value), value, (1 << width) - 1)
+        self.classes.append(symbol)
+
+    def decode_residual(self, position, target):
+        row = self.boundaries[self.context(position)]
+        symbols = [symbol for symbol in range(16) if self.holds(*model.class_interval(row, symbol), symbol, 15, target)]
+        if not symbols or symbols[0] == 0:
+            return 0 if symbols else None
+        symbol = symbols[0]
+        trial = self.copy()
+        trial.code(*model.class_interval(row, symbol), symbol, 15)
+        length = model.CLASS_EXTRA[symbol] + 1
+        value = 0
+        for width in [4] * (length // 4) + [length % 4] * (length % 4 != 0):
+            last = (1 << width) - 1
+            chunks = [chunk for chunk in range(last + 1) if trial.holds(*model.suffix_interval(width, chunk), chunk, last, target)]
+            if not chunks:
+                return None
+            trial.code(*model.suffix_interval(width, chunks[0]), chunks[0], last)
+            value = value << width | chunks[0]
+        magnitude = model.CLASS_BASE[symbol] + (value >> 1)
+        residual = -magnitude if value & 1 else magnitude
+        if residual < -512 or residual > 511 or model.class_of(abs(residual)) != symbol:
+            return None
+        return residual
+
+
+# The target lies depth bytes past the boundary, above it for a carry through
+# the run and below it for a run that ends without one.
+def straddle_residuals(prefix, rows, depth, above):
+    coder = TileCoder(rows)
+    residuals = list(prefix)
+    for position, residual in enumerate(residuals):
+        coder.code_residual(position, residual)
+    low, high = coder.interval()
+    step = 1 << (SCALE + 7)
+    while step > 1 and (low // step + 1) * step >= high:
+        step >>= 8
+    point = (low // step + 1) * step
+    target = point + (step >> 8 * depth) if above else point - (step >> 8 * depth)
+    while len(residuals) < model.TILE_SAMPLES:
+        low, high = coder.interval()
+        if not low < point < high:
+            break
+        residual = coder.decode_residual(len(residuals), target)
+        if residual is None:
+            raise RuntimeError("no residual holds the target")
+        coder.code_residual(len(residuals), residual)
+        residuals.append(residual)
+    return residuals + [0] * (model.TILE_SAMPLES - len(residuals))
+
+
+def run_tile(generator, rows, starts, depth, above, value, length):
+    while True:
+        prefix = [generator.choice((0, 0, 0, 1, -1, 2, -3, 5)) for _ in range(generator.randrange(*starts))]
+        try:
+            samples = residual_samples(straddle_residuals(prefix, rows, depth, above))
+        except RuntimeError:
+            continue
+        code = model.code_tile(samples, rows, 1)
+        if code.size and longest_run(code.payload[1:code.coded_length], value) >= length:
+            return samples
+
+
+def longest_run(payload, value):
+    longest = 0
+    current = 0
+    for byte in payload:
+        current = current + 1 if byte == value else 0
+        longest = max(longest, current)
+    return longest
+
+
+# the two cheapest predictors, in the given order, differ by gap cost units
+def near_tie_tile(generator, gap, order):
+    while True:
+        start = generator.randrange(1024)
+        step_x = generator.randint(-3, 3)
+        step_y = generator.randint(-3, 3)
+        spread = generator.choice((1, 2, 3))
+        samples = [(start + step_x * model.COLUMN[index] + step_y * model.LINE[index]
+                    + generator.randint(-spread, spread)) & 1023 for index in range(model.TILE_SAMPLES)]
+        costs = model.predictor_costs(samples)
+        first, second = order
+        third = 3 - first - second
+        if costs[second] - costs[first] == gap and costs[third] > costs[second]:
+            return samples
+
+
+# A noisy first row lies over flat rows, each at its own level. The left
+# predictor is the cheapest by far, and the others cost 200 to 2,300 more.
+def stripe_tile(generator, spread):
+    levels = [[generator.randrange(1024) for _ in range(4)] for _ in range(3)]
+    samples = []
+    for index in range(model.TILE_SAMPLES):
+        if model.LINE[index] == 0:
+            samples.append((512 + generator.randint(-spread, spread)) & 1023)
+        else:
+            samples.append(levels[model.PLANE[index]][model.LINE[index]])
+    return samples
+
+
+# isolated class 15 residuals, which take two bytes a symbol
+def spike_tile(seed):
+    generator = random.Random(seed)
+    residuals = [0] * model.TILE_SAMPLES
+    for _ in range(generator.randint(8, 40)):
+        residuals[generator.randrange(model.TILE_SAMPLES)] = generator.choice((1, -1)) * generator.randint(255, 511)
+    return residual_samples(residuals)
+
+
+# default boundaries with counts on both sides of each adaptation step
+def stepped_rows():
+    counts = (14, 30, 15, 31, 16, 13, 29, 0)
+    return tuple((ROWS[context][0], counts[context % len(counts)]) for context in range(model.CONTEXTS))
+
+
+# Every context starts from the steepest default row and adapts slowly. In
+# the Cr contexts a zero residual is the least likely class, so a tile whose
+# Cr residuals are all nonzero but the last takes two bytes in its last symbol.
+def steep_rows():
+    rows = []
+    for context in range(model.CONTEXTS):
+        if context >= 48:
+            rows.append(((32767,) + tuple(32767 - 2340 * index for index in range(1, model.BOUNDARIES)), 31))
+        else:
+            rows.append((ROWS[0][0], (31, 30)[context % 2]))
+    return tuple(rows)
+
+
+# a run of 0xFF bytes still pending at the last symbol, which adds two more
+def straddle_end_tile(seed):
+    generator = random.Random(seed)
+    prefix = [generator.choice((0, 0, 0, 1, -1, 2, -3, 5)) for _ in range(generator.randrange(330, 376))]
+    residuals = straddle_residuals(prefix, steep_rows(), 60, True)
+    return residual_samples(residuals[:-1] + [0])
+
+
+def ending_tile(seed):
+    generator = random.Random(seed)
+    residuals = [generator.choice((0, 0, 1, -1, 2)) for _ in range(320)]
+    residuals += [generator.choice((1, -1)) * generator.randint(1, 20) for _ in range(63)]
+    return residual_samples(residuals + [0])
+
+
 # packets
 
 def cdf_beats(rows, generator=None):
@@ -782,7 +996,57 @@ def reset_sweep():
     return case
 
 
-RUNS = (workload, random_run, config, sizes, errors, contexts, reset_core, reset_fab, reset_both, reset_sweep)
+def carries():
+    case = Case("carries", 21)
+    generator = case.random
+    segment = case.segment()
+    rows = stepped_rows()
+    segment.send(model.cdf_packet(rows))
+    segment.send(model.enables_packet(1, 0))
+
+    # carries through runs of 0xFF, runs that end without one, and runs still pending at a tile's end
+    carried = [run_tile(generator, rows, (10, 300), depth, True, 0, depth - 1) for depth in (8, 9, 10, 12, 17, 24)]
+    uncarried = [run_tile(generator, rows, (10, 300), depth, False, 0xFF, depth - 1) for depth in (8, 9, 10, 17)]
+    pending = [run_tile(generator, rows, starts, 60, True, 0xFF, length)
+               for starts, length in (((378, 384), 2), ((372, 379), 7), ((366, 374), 9), ((330, 360), 20))]
+    tiles = carried + uncarried + pending
+    # Found by search: these seeds carry within a two-byte step and resolve
+    # a 0xFF byte and the byte after it in one step.
+    spikes = [spike_tile(seed) for seed in (40, 329, 44, 65)]
+    segment.send(frame(tiles[:8] + spikes[:2] + tiles[8:] + spikes[2:]))
+
+    # output held back long enough for both halves of every coder's OB to fill,
+    # then raw reads by the merge compete with the readers
+    noise = [noisy_tile(generator) for _ in range(4)]
+    segment.ready(READY_HOLD_LOW, 4000)
+    segment.send(frame(tiles[4:8] + noise[:2] + tiles[8:] + spikes + noise[2:] + tiles[:4]))
+    segment.drain()
+
+    # a tile that reaches the raw length early, then a coded tile on the same coder; the frame ends raw
+    segment.send(model.cdf_packet(steep_rows()))
+    early = [residual_samples([generator.randint(-512, 511) for _ in range(model.TILE_SAMPLES)]) for _ in range(2)]
+    # Found by search: the first three tiles end with a symbol of two bytes,
+    # the first of which settles the pending byte, and the fourth ends with
+    # two more 0xFF bytes of a pending run.
+    endings = [ending_tile(seed) for seed in (2, 22, 25)] + [straddle_end_tile(1195)]
+    segment.send(frame([early[0]] + endings[:3] + [spikes[0], spikes[1], list(ZERO_TILE), endings[3], spikes[2], early[1]]))
+
+    # predictor choices decided by one cost unit or a tie
+    segment.send(model.cdf_packet(rows))
+    segment.send(model.enables_packet(7, 0))
+    orders = ((0, 1), (1, 2), (0, 2), (2, 0), (1, 0), (2, 1))
+    ties = [near_tie_tile(generator, gap, order) for order in orders for gap in (0, 1)]
+    segment.send(frame(ties))
+
+    # The same with beats slower than the analysis lanes, so that their
+    # pipeline runs dry inside a pair. A cost sum that takes in an idle cycle
+    # shows on the stripe tiles, whose dearer costs then pass 4095.
+    segment.gaps(15)
+    segment.send(frame(ties + [stripe_tile(generator, spread) for spread in (511, 200, 60, 16)]))
+    return case
+
+
+RUNS = (workload, random_run, config, sizes, errors, contexts, carries, reset_core, reset_fab, reset_both, reset_sweep)
 
 
 def main():
