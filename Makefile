@@ -12,11 +12,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 YOSYS ?= yosys
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
-export FLOW_HOME PLATFORM_DIR THREADS BLOCK_BUILD LANES
+export FLOW_HOME PLATFORM_DIR THREADS BLOCK_BUILD LANES KLAYOUT
 
 .PHONY: all synth floorplan place ci-flow clean-flow
 .PHONY: $(foreach target,synth floorplan gpl place,$(addprefix $(target)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS))
+.PHONY: $(foreach target,cts route final,$(addprefix $(target)-,$(PARTITIONS)))
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
@@ -44,6 +46,10 @@ inputs_global_place = flow/util.tcl flow/global_place.tcl flow/scan_stitch.tcl f
 inputs_detail_place = flow/util.tcl flow/detail_place.tcl flow/timing_reports.tcl flow/$1/settings.tcl $(call constraints,$1)
 inputs_image = flow/util.tcl flow/image.tcl
 inputs_views = flow/util.tcl flow/views.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_cts = flow/util.tcl flow/corners.tcl flow/cts.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_global_route = flow/util.tcl flow/corners.tcl flow/global_route.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_detail_route = flow/util.tcl flow/corners.tcl flow/detail_route.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_final = flow/util.tcl flow/corners.tcl flow/final.tcl flow/stream.py flow/$1/settings.tcl $(call constraints,$1)
 
 # Stamps are brought up to date while make reads this file, the partitions
 # before the top and each stage after the one it follows.
@@ -55,10 +61,16 @@ follows_global_place := pdn
 follows_detail_place := global_place
 follows_image := detail_place
 follows_views := detail_place
+follows_cts := detail_place
+follows_global_route := cts
+follows_detail_route := global_route
+follows_final := detail_route
 stamp_text_synth = lanes $(LANES)
 update_stamp = $(shell flow/stamp.sh $(BUILD)/$1/stamps/$2 "$(stamp_text_$2)" $(call inputs_$2,$1) \
   $(if $(follows_$2),$(BUILD)/$1/stamps/$(follows_$2)))
 $(foreach level,$(LEVELS),$(foreach stage,$(stages),$(call update_stamp,$(level),$(stage))))
+partition_stages := cts global_route detail_route final
+$(foreach level,$(PARTITIONS),$(foreach stage,$(partition_stages),$(call update_stamp,$(level),$(stage))))
 
 define run_stage
 	@mkdir -p $(BUILD)/$*/logs
@@ -108,6 +120,21 @@ $(BUILD)/%/views/done: $(BUILD)/%/stamps/views | $(BUILD)/%/3_2_detail_place.odb
 	$(call run_stage,views_ff,CORNER=FF $(OPENROAD) -no_init -exit flow/views.tcl)
 	@touch $@
 
+# partitions: clock tree and timing repair at both corners
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts | $(BUILD)/%/3_2_detail_place.odb
+	$(call openroad_stage,cts)
+
+# global route with repair on its parasitics, then detailed route
+$(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/stamps/global_route | $(BUILD)/%/4_cts.odb
+	$(call openroad_stage,global_route)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/detail_route | $(BUILD)/%/5_1_global_route.odb
+	$(call openroad_stage,detail_route)
+
+# filler, antennas, the final database and its GDS
+$(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/final | $(BUILD)/%/5_2_route.odb
+	$(call openroad_stage,final)
+
 # The top places the partitions by their views, built here unless
 # BLOCK_BUILD names a folder of finished ones.
 ifeq ($(BLOCK_BUILD),$(BUILD))
@@ -120,6 +147,9 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_4_pdn.odb
 $(addprefix gpl-,$(LEVELS)): gpl-%: $(BUILD)/%/3_1_global_place.odb
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/3_2_detail_place.odb $(BUILD)/%/reports/placed.png
 $(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/%/views/done
+$(addprefix cts-,$(PARTITIONS)): cts-%: $(BUILD)/%/4_cts.odb
+$(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/5_2_route.odb
+$(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/6_final.gds
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
