@@ -1,0 +1,54 @@
+source flow/util.tcl
+source flow/corners.tcl
+
+open_corner_stage $build/4_cts.odb
+read_tree_constraints func
+set hold_buffers_before [hold_buffer_count]
+
+# routing layers, with a quarter of each layer's tracks kept for the detailed router
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# A route that does not converge stops the stage here.
+utl::teeStringBegin
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp {\nTotal +\d+ +\d+ +([\d.]+)% +(\d+) +/ +(\d+) +/ +(\d+)} $route_log -> usage horizontal vertical overflow]} {
+  utl::error FLW 72 "no congestion figures in the global route's report"
+}
+estimate_parasitics -global_routing
+puts "routed: setup [format %.1f [corner_slack SS max]] ps at SS, hold [format %.1f [corner_slack FF min]] ps at FF"
+
+# Repair on the routed parasitics, legalized and rerouted where cells moved.
+# The reroute moves slack by a few ps, so the round is repeated until both
+# corners are clean or the third round is done.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  check_slvt_share
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  puts "round $round: setup [format %.1f [corner_slack SS max]] ps at SS, hold [format %.1f [corner_slack FF min]] ps at FF"
+  if {[corner_slack SS max] >= 0 && [corner_slack FF min] >= 0} break
+}
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing there
+repair_antennas
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+check_placement -verbose -report_file_name $reports/check_placement_global_route.rpt
+check_cell_tap_distance
+check_supply_connections
+
+estimate_parasitics -global_routing
+check_constraints func
+write_stage_report 5_1_global_route 0
+set stream [open $reports/5_1_global_route.txt a]
+puts $stream [format "global route   %s %% of the tracks, overflow %d (%d horizontal, %d vertical)" $usage $overflow $horizontal $vertical]
+puts $stream [format "hold buffers   %d added here" [expr {[hold_buffer_count] - $hold_buffers_before}]]
+close $stream
+write_corner_timing 5_1_global_route
+save_stage 5_1_global_route
