@@ -3,7 +3,8 @@ Runs
 
 Each row is one flow run, with the figures of its last stage at the SS corner (5% derate on cells
 and nets, 10% on the macros, clock uncertainty, ideal clocks). Overflow is the global-route
-estimate after detailed placement. No run has been routed yet, so no DRC count exists.
+estimate after detailed placement, or the global route's own figure once routed. The DRC column is
+the router's violation count; no KLayout DRC has been run.
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +76,24 @@ estimate after detailed placement. No run has been routed yet, so no DRC count e
      - 3,945
      - 77.0% (partitions count as macros)
 
+   * - c8312cc placement, trial stage scripts
+     - rfc_coder
+     - final, extracted
+     - +30.6
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 router violations
+     - 20,884
+     - 2,595
+     - 53.5%
+
 Records:
 
 - Sizing of the front end's lanes (sizing.rst) sets LANES to 4 from the first placed counts.
 - Bench bring-up (bench-bringup.rst) gives the three faults that the first whole-RTL bench runs
   showed and their fixes.
+- First routed coder (coder-route.rst) gives the clock tree, routing and extraction of a coder.
 - Trial placement (trial-placement.rst) gives each level's placed timing, its worst paths and
   the range loop of review finding R9.
 

@@ -8,8 +8,9 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after placement](runs/images/rfc_top_placed.png)
 
-The design is **not signed off**. Every level is synthesized with scan and clock gates and placed;
-clock trees, routing, GDS and the sign-off runs are still to come. The figures below are from the
+The design is **not signed off**. Every level is synthesized with scan and clock gates and placed,
+and a trial run took the coder through its clock tree, routing and GDS; the other levels' trees and
+routes, the hand-off views and the sign-off runs are still to come. The figures below are from the
 placed databases of commit f764c16 (the coder's inputs are unchanged since c8312cc) and from the
 bench at the same commit; `runs/` holds the records.
 
@@ -17,7 +18,7 @@ bench at the same commit; `runs/` holds the records.
 |---|---|---|---|
 | setup, clk_core, SS | met at 1.25 ns | +3.6 ps coder, +194.1 ps front end, +122.3 ps top (placed, ideal clocks, estimate) | runs/trial-placement.rst |
 | setup, clk_fab, SS | met at 1.667 ns | +198.6 ps (placed, estimate) | runs/trial-placement.rst |
-| hold, both clocks | met | not measured: no clock tree yet | |
+| hold, both clocks | met | coder +1.3 ps at FF after a trial route and extraction; other levels not measured | runs/coder-route.rst |
 | pixel input and output delay | 500 ps | constrained; signoff --early passes | make ci-early |
 | m_axis_ delay on clk_fab | 750 ps | constrained; signoff --early passes | make ci-early |
 | throughput | 192 cycles a tile | 192 (bench_tile_cycles) | bench run workload |
@@ -35,7 +36,8 @@ bench at the same commit; `runs/` holds the records.
 `make ci` is the test command. It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants` at every level, the flow through global placement of the coder, the
 floorplan and scan check with a planted fault, and `signoff run --early` on every level. `make place`
-builds every level to detailed placement (`make -j2 place` runs two levels side by side), and
+builds every level to detailed placement, `make final-rfc_coder` or `make final-rfc_frontend` a
+partition to its routed database and GDS, (`make -j2 place` runs two levels side by side), and
 `make cases` regenerates the bench's vectors from the model.
 
 The project needs the machine's `signoff` command (its sign-off), Yosys with read_slang, OpenROAD,
