@@ -36,9 +36,9 @@ bench at the same commit; `runs/` holds the records.
 `make ci` is the test command. It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants` at every level, the flow through global placement of the coder, the
 floorplan and scan check with a planted fault, and `signoff run --early` on every level. `make place`
-builds every level to detailed placement, `make final-rfc_coder` or `make final-rfc_frontend` a
-partition to its routed database and GDS, (`make -j2 place` runs two levels side by side), and
-`make cases` regenerates the bench's vectors from the model.
+builds every level to detailed placement (`make -j2 place` runs two levels side by side),
+`make final-rfc_coder` and `make final-rfc_frontend` build a partition to its routed database and
+GDS, and `make cases` regenerates the bench's vectors from the model.
 
 The project needs the machine's `signoff` command (its sign-off), Yosys with read_slang, OpenROAD,
 Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with NumPy and
