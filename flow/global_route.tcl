@@ -21,10 +21,12 @@ puts "routed: setup [format %.1f [corner_slack SS max]] ps at SS, hold [format %
 
 # Repair on the routed parasitics, legalized and rerouted where cells moved.
 # The reroute moves slack by a few ps, so the round is repeated until both
-# corners are clean or the third round is done.
+# corners are clean or the third round is done. Long nets came out of
+# detailed routing with up to a quarter more slew than estimated here, so
+# slew and capacitance are repaired with a margin.
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40
   check_slvt_share

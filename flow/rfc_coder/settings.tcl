@@ -29,7 +29,8 @@ set hold_band_density 50
 # taps and power grid
 set grid_script flow/partition_grid.tcl
 set grid_pitch 5.4
-set macro_strap_pitch 2.16
+set core_strap_pitch 2.7
+set macro_strap_pitch 1.08
 
 # placement
 set place_density 0.62
