@@ -129,6 +129,17 @@ if {[file exists flow/$level/clock_balance.tcl]} {
   detailed_placement
   read_tree_constraints func
 }
+
+# Port registers are held within 62.5 ps of the mean arrival at sign-off;
+# routing moved them by up to 20 ps, so the tree aims at 30.
+source flow/port_balance.tcl
+foreach clock_name [lmap clock [all_clocks] {get_name $clock}] {
+  puts "$clock_name port registers before: [port_balance_spread $clock_name] ps from the mean"
+  port_balance $clock_name 30
+  detailed_placement
+  read_tree_constraints func
+  puts "$clock_name port registers after: [port_balance_spread $clock_name] ps from the mean"
+}
 estimate_parasitics -placement
 puts "before repair: setup [format %.1f [corner_slack SS max]] ps at SS, hold [format %.1f [corner_slack FF min]] ps at FF"
 
