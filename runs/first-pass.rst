@@ -209,30 +209,43 @@ violations lie has not been read yet.
 Sign-off of the top
 -------------------
 
-The top's whole run (``signoff run signoff/rfc_top.toml -j 7 --record``) started on the final
-database at the end of this pass. When this record was written its DRC, levels, goals, faults and
-record checks were still running, after 28 minutes, so it has no verdict here. Of the checks that
-had ended, these failed, and each stands in signoff/pending:
+The top's whole run (``signoff run signoff/rfc_top.toml -j 6 --record``, on the same final database,
+with the partitions' reports of their own runs) ended after 108 minutes with SIGNOFF FAIL. DRC took
+6,495 s of it over 217 of the die's 1,085 windows. The top's figures are in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - figure
-   * - electrical
-     - 14 pins over their slew limit at SS, worst 399 ps against 320 ps at the output of _19657_
-       and 369 ps at the enable of the output data gate
-   * - clocks
-     - port registers up to 64.2 ps from the mean clock arrival at SS (at most 62.5 ps), 28 of 335
-   * - ir
-     - 3.14% on VDD and 3.01% on VSS against 1.5%, worst at u_coder1, fed over the 16 M9 pin shapes
+     - verdict and figure
+   * - drc
+     - FAIL: 609,513 markers in rules that stock blocks also break are not judged, and the rest lie
+       in front-end layers where the misplaced coder copies overlap the front end (79,209 of
+       GATE.S.3, 38,446 of LIG.LISD.S.9A and 42 more rules)
    * - lvs
-     - u_coder1, u_coder2 and u_coder3, the copies placed MY, MX and R180, are not at their places
-       in the streamed GDS, so the connections were not traced
+     - OPEN: u_coder1, u_coder2 and u_coder3, the copies placed MY, MX and R180, are not at their
+       places in the streamed GDS, so the connections were not traced
+   * - ir
+     - OPEN: 3.14% on VDD and 3.01% on VSS against 1.5%, worst at u_coder1, fed over the 16 M9 pin
+       shapes
+   * - electrical
+     - OPEN: 14 pins over their slew limit at SS, worst 399 ps against 320 ps at the output of
+       _19657_ and 369 ps at the enable of the output data gate
+   * - clocks
+     - OPEN: port registers up to 64.2 ps from the mean clock arrival at SS (at most 62.5 ps), 28 of 335
+   * - levels
+     - OPEN: both partitions' own runs are OPEN
 
-Setup and hold slack passed in both modes at every corner (36 items), as did equivalence, the
-netlist's match with the RTL, crossings, structure, the bench, coverage, mutants, gate-level
-simulation, placement, grid, routing, power and the port budgets of the constraints.
+Setup and hold slack passed in both modes at every corner (36 items, setup +26.4 ps at SS and hold
++0.5 ps at FF), as did equivalence, the netlist's match with the RTL, crossings, structure, the
+bench, coverage, mutants, gate-level simulation, placement, grid, routing, power (191.8 mW with
+the partitions at the power of their own runs), the SDC and the port budgets of the constraints.
+
+The misplaced copies came from the stream, not from the layout. flow/stream.py gave KLayout the
+partitions' LEFs by paths relative to the working folder, which KLayout resolves from the DEF's
+folder, so it found no macro and turned each copy about an empty cell's origin. The DRC markers
+follow from the overlap. The stream now passes absolute paths and compares each block's streamed
+box with the DEF's, a comparison that fails on the old relative paths with this top's DEF.
 
 Flat timing
 -----------

@@ -10,13 +10,14 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 The design is **not signed off**. Every level is built by make from synthesis to GDS, and each has had
 a whole sign-off run in both modes (func and shift). The coder's run misses only its static drop
-and the front end's only its port-register skew. The top's run misses its static drop, LVS (the
-turned partition copies sit wrongly in the streamed GDS), 14 slew limits and its port-register skew
-by 1.7 ps, and its DRC had not ended when the pass was recorded. Every miss stands in
-signoff/pending with its figure. Flat timing across the three levels, the scan shift through all
-chains, the four-state reset simulation and the SLVT share pass on the final netlists. The figures
-below come from the first full pass (runs/first-pass.rst), built from commit e0d67f5; timing on
-paths through the SRAM macros rests on their typical-only views and is an estimate.
+and the front end's only its port-register skew. The top's run ended in FAIL: the turned partition
+copies sat wrongly in the streamed GDS, which failed its DRC and LVS, and it misses its static drop,
+14 slew limits and its port-register skew by 1.7 ps. Every miss stands in signoff/pending with its
+figure. Flat timing across the three levels, the scan shift through all chains, the four-state
+reset simulation and the SLVT share pass on the final netlists. The figures below come from the
+first full pass (runs/first-pass.rst), built from commit e0d67f5; timing on paths through the SRAM
+macros rests on their typical-only views and is an estimate. The flow has since changed for each
+of these misses, and the levels have not all been built again.
 
 | target | specification | measured | run |
 |---|---|---|---|
