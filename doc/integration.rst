@@ -222,9 +222,9 @@ Power
 -----
 
 The supply nets are VDD and VSS. The partitions have their supply pins on M6, and rfc_top carries
-its grid to M9. Its sign-off feeds VDD and VSS over every M9 strap of the top (a 21.6 um
-pitch), which stands for a flip-chip bump array, so the SoC must feed rfc_top on M9 at least as
-densely. Static IR drop is held to 1.5% of
+its grid to M9. Over each partition, M7 straps at a 5.4 um pitch join the partition's M6 pins to
+the M8 grid. Sign-off feeds VDD and VSS over every M9 strap of the top (a 10.8 um pitch), which
+stands for a flip-chip bump array, so the SoC must feed rfc_top on M9 at least as densely. Static IR drop is held to 1.5% of
 the supply in the top and 0.5% inside each partition, 2% in all. rfc_top routes signals on M1 to M7,
 using M7 over the partitions, and the partitions on M1 to M6.
 

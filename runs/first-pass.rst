@@ -246,6 +246,15 @@ partitions' LEFs by paths relative to the working folder, which KLayout resolves
 folder, so it found no macro and turned each copy about an empty cell's origin. The DRC markers
 follow from the overlap. The stream now passes absolute paths and compares each block's streamed
 box with the DEF's, a comparison that fails on the old relative paths with this top's DEF.
+Streamed again by the corrected script from the same DEF, the top's GDS passed the lvs check alone
+(``--only lvs`` of a copy of the configuration pointing at that GDS, 1,216 s, 7 of 7 items). Its
+DRC has not been run again.
+
+A regrid of the same routed top in OpenROAD's drop analysis, with the instance power of this run
+and the layer resistances that sign-off uses, read 3.14% on VDD with the old grid, as sign-off did,
+and 0.97% on VDD and 1.00% on VSS with the grid of flow/rfc_top/grid.tcl as it now stands. The same
+regrid of the routed coder read 0.57% before and 0.31% after. Both are diagnostics on databases
+that were not rebuilt, not sign-off figures.
 
 Flat timing
 -----------
