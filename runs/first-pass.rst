@@ -250,11 +250,11 @@ Streamed again by the corrected script from the same DEF, the top's GDS passed t
 (``--only lvs`` of a copy of the configuration pointing at that GDS, 1,216 s, 7 of 7 items). Its
 DRC has not been run again.
 
-A regrid of the same routed top in OpenROAD's drop analysis, with the instance power of this run
-and the layer resistances that sign-off uses, read 3.14% on VDD with the old grid, as sign-off did,
-and 0.97% on VDD and 1.00% on VSS with the grid of flow/rfc_top/grid.tcl as it now stands. The same
-regrid of the routed coder read 0.57% before and 0.31% after. Both are diagnostics on databases
-that were not rebuilt, not sign-off figures.
+The drop at both levels comes from how the analysis feeds a macro: at the middle of each of its
+supply pins. The nearest M7 strap stood 1.5 um from that point along a 0.288 um M6 pin in the top,
+and the nearest M5 strap up to 1.3 um along a 0.096 um M4 pin in the coder. The grids now put a
+VSS and VDD strap pair astride each pin's middle (flow/partition_grid.tcl, flow/rfc_top/grid.tcl).
+The new grids' drop has not been measured by sign-off yet.
 
 Flat timing
 -----------
