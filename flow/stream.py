@@ -90,7 +90,8 @@ def_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
 expected = {}
 placement = re.compile(r"^\s*- \S+ (\S+)\s.*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
 for master, x, y, orientation in placement.findall(def_text):
-    if master not in block_sizes:
+    # a macro without a layout has no box to compare
+    if master not in block_sizes or result.cell(master) is None or result.cell(master).is_empty():
         continue
     width, height = block_sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
