@@ -5,18 +5,18 @@ rfc_coder,bench_idle_start_ns,14678.5
 rfc_coder,bench_load_end_ns,9784.38
 rfc_coder,bench_load_start_ns,4024.38
 rfc_coder,bench_tile_cycles,192
-rfc_coder,cell_area_um2,2718.09
+rfc_coder,cell_area_um2,2715.76
 rfc_coder,core_area_um2,10109.5
 rfc_coder,die_area_um2,10551.1
 rfc_coder,excepted_endpoints,0
 rfc_coder,exceptions,4
-rfc_coder,hold_slack_ns,0.005583
+rfc_coder,hold_slack_ns,0.003042
 rfc_coder,period_ns,1.25
-rfc_coder,power_mw,40.1559
-rfc_coder,setup_slack_ns,0.031317
+rfc_coder,power_mw,40.1552
+rfc_coder,setup_slack_ns,0.035157
 rfc_coder,synth_cells,17600
 rfc_coder,timed_endpoints,11434
-rfc_coder,wire_length_um,105212
+rfc_coder,wire_length_um,105342
 rfc_frontend,bench_cycles,13221
 rfc_frontend,bench_idle_end_ns,16178.5
 rfc_frontend,bench_idle_start_ns,14678.5
