@@ -48,6 +48,7 @@ inputs_views = flow/util.tcl flow/corners.tcl flow/views.tcl flow/view_constrain
 inputs_cts = flow/util.tcl flow/corners.tcl flow/cts.tcl flow/$1/settings.tcl $(wildcard flow/$1/clock_balance.tcl) $(call constraints,$1)
 inputs_global_route = flow/util.tcl flow/corners.tcl flow/global_route.tcl flow/$1/settings.tcl $(call constraints,$1)
 inputs_detail_route = flow/util.tcl flow/corners.tcl flow/detail_route.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_eco = flow/util.tcl flow/corners.tcl flow/eco.tcl flow/$1/settings.tcl $(call constraints,$1)
 inputs_final = flow/util.tcl flow/corners.tcl flow/final.tcl flow/stream.py flow/$1/settings.tcl $(call constraints,$1)
 
 # Stamps are brought up to date while make reads this file, the partitions
@@ -62,12 +63,13 @@ follows_image := detail_place
 follows_cts := detail_place
 follows_global_route := cts
 follows_detail_route := global_route
-follows_final := detail_route
+follows_eco := detail_route
+follows_final := eco
 follows_views := final
 stamp_text_synth = lanes $(LANES)
 update_stamp = $(shell flow/stamp.sh $(BUILD)/$1/stamps/$2 "$(stamp_text_$2)" $(call inputs_$2,$1) \
   $(if $(follows_$2),$(BUILD)/$1/stamps/$(follows_$2)))
-stages := synth floorplan pins halos pdn global_place detail_place image cts global_route detail_route final
+stages := synth floorplan pins halos pdn global_place detail_place image cts global_route detail_route eco final
 $(foreach level,$(PARTITIONS),$(foreach stage,$(stages) views,$(call update_stamp,$(level),$(stage))))
 $(foreach stage,$(stages) views,$(call update_stamp,rfc_top,$(stage)))
 
@@ -137,8 +139,12 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/stamps/global_route | $(BUILD)/%/4_c
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/detail_route | $(BUILD)/%/5_1_global_route.odb
 	$(call openroad_stage,detail_route)
 
+# what the routed wires still miss
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco | $(BUILD)/%/5_2_route.odb
+	$(call openroad_stage,eco)
+
 # filler, antennas, the final database and its GDS
-$(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/final | $(BUILD)/%/5_2_route.odb
+$(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/final | $(BUILD)/%/5_3_eco.odb
 	$(call openroad_stage,final)
 
 # The top places the partitions by their views, built here unless

@@ -1,7 +1,7 @@
 source flow/util.tcl
 source flow/corners.tcl
 
-open_corner_stage $build/5_2_route.odb
+open_corner_stage $build/5_3_eco.odb
 read_tree_constraints func
 
 # Every row is filled, in each threshold flavor beside cells of that flavor.
