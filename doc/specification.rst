@@ -560,6 +560,10 @@ The clock root of clk_core is at the south edge under the merge region. The top'
 partition's clk_core pin and the top's own registers. Each partition's clock latency appears in its
 timing views, and the top's tree clocks its port registers at the partitions' internal arrival. A
 flat timing run in sta, with every level's netlist and SPEF, checks every path between levels.
+At every level the port registers must be clocked within 62.5 ps (5% of the period) of the mean
+arrival of all registers. The tree builder balances gated branches with chains of delay buffers
+and can leave whole branches of port registers late or early, so after the tree is built a late
+branch is hung higher up its chain and an early one gets delay buffers, aiming at 30 ps.
 clk_fab clocks only the read side of the crossing FIFO and the output registers at the east end of
 the spine.
 

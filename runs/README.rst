@@ -110,6 +110,28 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 26,035
      - 3,957
      - 57.4%
+   * - 5212095, second pass
+     - rfc_coder
+     - final and GDS (SIGNOFF PASS)
+     - +35.2
+     - 0
+     - +3.0
+     - 0
+     - 0 router, 0 KLayout
+     - 22,445
+     - 2,716
+     - 54.7%
+   * - fe23b49, second pass
+     - rfc_frontend
+     - final and GDS (sign-off misses only hold at FF)
+     - +64.8
+     - 0
+     - -2.5
+     - 0
+     - 0 router, 0 KLayout
+     - 25,644
+     - 3,929
+     - 57.1%
 
 Records:
 
@@ -123,5 +145,7 @@ Records:
   the stitching by clock-gate branch.
 - First full pass (first-pass.rst) gives every level's route, sign-off run, own scripts and flat
   timing.
+- Second pass of the partitions (second-pass.rst) gives the grid, port-register and slew changes
+  and the partitions' new sign-off runs.
 
 The layout pictures of the placed levels are in images/.

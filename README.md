@@ -8,22 +8,22 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
-The design is **not signed off**. Every level is built by make from synthesis to GDS, and each has had
-a whole sign-off run in both modes (func and shift). The coder's run misses only its static drop
-and the front end's only its port-register skew. The top's run ended in FAIL: the turned partition
-copies sat wrongly in the streamed GDS, which failed its DRC and LVS, and it misses its static drop,
-14 slew limits and its port-register skew by 1.7 ps. Every miss stands in signoff/pending with its
-figure. Flat timing across the three levels, the scan shift through all chains, the four-state
-reset simulation and the SLVT share pass on the final netlists. The figures below come from the
-first full pass (runs/first-pass.rst), built from commit e0d67f5; timing on paths through the SRAM
-macros rests on their typical-only views and is an estimate. The flow has since changed for each
-of these misses, and the levels have not all been built again.
+The design is **not signed off**. Every level is built by make from synthesis to GDS. In the second
+pass of the partitions (runs/second-pass.rst) the coder's sign-off run ends in SIGNOFF PASS, and
+the front end's misses only hold at FF, by 2.5 ps on two endpoints. The top has not been built
+again on these partitions. Its first-pass run ended in FAIL: the turned partition copies sat
+wrongly in the streamed GDS, which failed its DRC and LVS, and it misses its static drop, 14 slew
+limits and its port-register skew by 1.7 ps. The flow has since changed for each of these. Every
+miss stands in signoff/pending with its figure. Flat timing across the three levels, the scan
+shift through all chains, the four-state reset simulation and the SLVT share passed on the
+first-pass netlists (runs/first-pass.rst, built from commit e0d67f5). Timing on paths through the
+SRAM macros rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, clk_core, SS | met at 1.25 ns | coder +31.3 ps, front end +49.9 ps (sign-off, extracted); top +26.4 ps (flow's final report) | runs/first-pass.rst |
+| setup, clk_core, SS | met at 1.25 ns | coder +35.2 ps, front end +64.8 ps (second pass, sign-off); top +26.4 ps (first pass, sign-off) | runs/second-pass.rst |
 | setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/first-pass.rst |
-| hold, both clocks | met | coder +5.6 ps, front end +0.03 ps at FF (sign-off); top +1.6 ps (flow's final report) | runs/first-pass.rst |
+| hold, both clocks | met | coder +3.0 ps, front end -2.5 ps at FF (second pass, sign-off, over); top +0.5 ps (first pass) | runs/second-pass.rst |
 | flat timing between levels | met | setup +406.3 ps at SS, hold +2.5 ps at FF, through every partition copy's pins | make flat-timing |
 | pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/first-pass.rst |
 | m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/first-pass.rst |
@@ -35,8 +35,8 @@ of these misses, and the levels have not all been built again.
 | top aspect | about 1.6:1 | 1.64:1 | scripts/check_floorplan.tcl |
 | SLVT share | at most 25% of cells | 0.4% over the design (coder 0.6%, front end and top 0%) | make check-slvt |
 | idle power | at most 15% of full load | 3.7% over the four coders and the front end; the top's own cells not yet measured | make check-idle-power |
-| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.571% (over), front end 0.346%, top 3.14% (over) | sign-off ir |
-| port-register skew | ASAP7: 5% of the period | coder 49.3 ps, front end 92.9 ps (over), top 64.2 ps (over) | sign-off clocks |
+| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.346% (second pass); top 3.14% (first pass, over) | sign-off ir |
+| port-register skew | ASAP7: 5% of the period | coder 23.2 ps, front end 47.4 ps (second pass); top 64.2 ps (first pass, over) | sign-off clocks |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message, and CI checks coverage.
