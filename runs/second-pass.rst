@@ -110,5 +110,8 @@ wires taken up) inserted three hold buffers, but the detailed route then held 37
 spacing markers through three iterations and stopped on DRT-1231 at two scan-in pins that had not
 been touched. The stage after routing therefore only reports what the routed wires miss.
 
-The top, the flat timing run, the scan shift, the four-state simulation and the idle power have not
-been run on these databases.
+On the partitions' new final netlists the project's own scripts passed: the scan shift through all
+four chains of each (``make scan-flush-rfc_coder scan-flush-rfc_frontend``, 2,503 and 5,263 flops),
+the four-state reset simulation of each netlist (scripts/four_state.sh, 0 unknown control outputs
+after release), and the SLVT share (scripts/check_slvt.tcl on the two databases: coder 0.5%, front
+end 0.1%). The top, the flat timing run and the idle power have not been run on these databases.
