@@ -14,7 +14,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-export FLOW_HOME PLATFORM_DIR THREADS BLOCK_BUILD LANES KLAYOUT
+export FLOW_HOME PLATFORM_DIR THREADS BLOCK_BUILD LANES KLAYOUT OPENROAD
 
 .PHONY: all synth floorplan place ci-flow clean-flow
 .PHONY: $(foreach target,synth floorplan gpl place views,$(addprefix $(target)-,$(LEVELS)))
@@ -35,9 +35,15 @@ constraints = constraints/$1.func.sdc constraints/$1.shift.sdc constraints/$1.sd
 
 # inputs of each stage, beside the stamp of the stage before
 inputs_synth = flow/synth.tcl flow/reset_gates.v flow/$1/settings.tcl $(rtl_$1)
+# The top's layout reads the partitions' abstracts and timing views, and its
+# stream their layouts: their content, not the partitions' stamps, so that a
+# partition change that leaves its views as they were redoes no top stage.
+block_views = $(foreach block,$(PARTITIONS),$(BLOCK_BUILD)/$(block)/views/$(block).lef \
+  $(foreach corner,ss tt ff,$(BLOCK_BUILD)/$(block)/views/$(block)_$(corner).lib))
+block_layouts = $(foreach block,$(PARTITIONS),$(BLOCK_BUILD)/$(block)/6_final.gds)
 inputs_floorplan = flow/util.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/$1/settings.tcl flow/$1/macros.tcl \
   $(wildcard flow/$1/outline.tcl) \
-  $(call constraints,$1) $(if $(filter rfc_top,$1),$(foreach block,$(PARTITIONS),$(BLOCK_BUILD)/$(block)/stamps/views))
+  $(call constraints,$1) $(if $(filter rfc_top,$1),$(block_views))
 inputs_pins = flow/util.tcl flow/pins.tcl flow/$1/settings.tcl flow/$1/pins.tcl
 inputs_halos = flow/util.tcl flow/halos.tcl flow/$1/settings.tcl $(wildcard flow/$1/halos.tcl)
 inputs_pdn = flow/util.tcl flow/pdn.tcl flow/$1/settings.tcl flow/partition_grid.tcl $(wildcard flow/$1/grid.tcl)
@@ -48,8 +54,9 @@ inputs_views = flow/util.tcl flow/corners.tcl flow/views.tcl flow/view_constrain
 inputs_cts = flow/util.tcl flow/corners.tcl flow/cts.tcl flow/$1/settings.tcl $(wildcard flow/$1/clock_balance.tcl) $(call constraints,$1)
 inputs_global_route = flow/util.tcl flow/corners.tcl flow/global_route.tcl flow/$1/settings.tcl $(call constraints,$1)
 inputs_detail_route = flow/util.tcl flow/corners.tcl flow/detail_route.tcl flow/$1/settings.tcl $(call constraints,$1)
-inputs_eco = flow/util.tcl flow/corners.tcl flow/eco.tcl flow/$1/settings.tcl $(call constraints,$1)
-inputs_final = flow/util.tcl flow/corners.tcl flow/final.tcl flow/stream.py flow/$1/settings.tcl $(call constraints,$1)
+inputs_eco = flow/util.tcl flow/corners.tcl flow/eco.tcl flow/hold_swap.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_final = flow/util.tcl flow/corners.tcl flow/final.tcl flow/stream.py flow/$1/settings.tcl $(call constraints,$1) \
+  $(if $(filter rfc_top,$1),$(block_layouts))
 
 # Stamps are brought up to date while make reads this file, the partitions
 # before the top and each stage after the one it follows.
@@ -148,20 +155,29 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/final | $(BUILD)/%/5_3_eco.odb
 	$(call openroad_stage,final)
 
 # The top places the partitions by their views, built here unless
-# BLOCK_BUILD names a folder of finished ones.
+# BLOCK_BUILD names a folder of finished ones. Since the top's stamps read
+# the views' content while make reads this file, the top's targets first
+# build the partitions and then make the top in a make of its own.
+layout_targets := floorplan gpl place views cts route final
 ifeq ($(BLOCK_BUILD),$(BUILD))
 $(BUILD)/rfc_top/2_1_floorplan.odb: | $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/done)
+ifeq ($(TOP_PASS),)
+$(addsuffix -rfc_top,$(layout_targets)): %-rfc_top: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/done)
+	$(MAKE) TOP_PASS=1 $@
+layout_levels := $(PARTITIONS)
 endif
+endif
+layout_levels ?= $(LEVELS)
 
 # targets by level
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
-$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_4_pdn.odb
-$(addprefix gpl-,$(LEVELS)): gpl-%: $(BUILD)/%/3_1_global_place.odb
-$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/3_2_detail_place.odb $(BUILD)/%/reports/placed.png
-$(addprefix views-,$(LEVELS)): views-%: $(BUILD)/%/views/done $(BUILD)/%/reports/final.png
-$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/4_cts.odb
-$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/5_2_route.odb
-$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/6_final.gds
+$(addprefix floorplan-,$(layout_levels)): floorplan-%: $(BUILD)/%/2_4_pdn.odb
+$(addprefix gpl-,$(layout_levels)): gpl-%: $(BUILD)/%/3_1_global_place.odb
+$(addprefix place-,$(layout_levels)): place-%: $(BUILD)/%/3_2_detail_place.odb $(BUILD)/%/reports/placed.png
+$(addprefix views-,$(layout_levels)): views-%: $(BUILD)/%/views/done $(BUILD)/%/reports/final.png
+$(addprefix cts-,$(layout_levels)): cts-%: $(BUILD)/%/4_cts.odb
+$(addprefix route-,$(layout_levels)): route-%: $(BUILD)/%/5_2_route.odb
+$(addprefix final-,$(layout_levels)): final-%: $(BUILD)/%/6_final.gds
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))

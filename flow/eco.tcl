@@ -1,9 +1,10 @@
 source flow/util.tcl
 source flow/corners.tcl
 
-# What the routed wires still miss, on extracted parasitics. The database
-# goes on unchanged; extraction drops the router's patches from the
-# database in memory, so it is copied rather than written.
+# What the routed wires still miss, on extracted parasitics. Extraction
+# drops the router's patches from the database in memory, so this session
+# writes no database: it copies the routed one, or has the swap session
+# repair hold on it.
 open_corner_stage $build/5_2_route.odb
 read_tree_constraints func
 define_process_corner -ext_model_index 0 X
@@ -20,7 +21,19 @@ set misses [format "setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capa
   $setup $hold $slews $capacitances]
 puts "routed: $misses"
 
-file copy -force $build/5_2_route.odb $build/5_3_eco.odb
 set stream [open $reports/5_3_eco.txt w]
 puts $stream "routed         $misses"
 close $stream
+
+# A hold miss at FF is repaired by cell swaps, which aim for 2 ps, in a
+# session of its own on these parasitics (flow/hold_swap.tcl); otherwise
+# the routed database goes on as it is.
+set hold_target 2.0
+if {$hold < 0.0} {
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec env HOLD_TARGET=$hold_target $openroad -no_init -exit flow/hold_swap.tcl >@ stdout 2>@ stderr
+} else {
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  # the copy keeps the routed database's date, which make would take as stale
+  file mtime $build/5_3_eco.odb [clock seconds]
+}

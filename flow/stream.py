@@ -107,5 +107,10 @@ for master, boxes in expected.items():
 if errors:
     fail(f"{errors} blocks are not where the DEF places them")
 
-result.write(output_file)
+# without timestamps, so that the same layout streams to the same bytes and
+# a sign-off record of a level stays valid when the level is rebuilt
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(output_file, save_options)
 print(f"wrote {output_file}")
