@@ -573,9 +573,12 @@ Hold repair after routing
 The stage after detailed routing extracts the routed wires and times them. A hold miss at FF is
 repaired there without moving a cell or a wire: a buffer on the failing path is swapped for a hold
 buffer (HB1xp67 to HB4xp67) of the same threshold flavor that is no wider, and only where the new
-cell adds no metal within 36 nm of any via pad on it or beside it, its pads still touch their pins
-and keep 18 nm from its other metal. The swaps aim at +2 ps at FF; the final stage fills the sites
-that a narrower cell frees. Rerouting a few new cells in a routed partition had made the router
+cell adds no metal within 36 nm of any via pad on it or beside it, and each pad still touches its
+pin over at least the same overlap and keeps 18 nm from the cell's other metal. Where no buffer on
+a missing path can be swapped, its capturing register becomes the LVT twin of its cell, whose
+metal is the same and whose hold time is shorter. The swaps aim at +2 ps at FF; the final stage
+fills the sites that a narrower cell frees. A swapped port register changes the partition's
+timing view at that port. Rerouting a few new cells in a routed partition had made the router
 take up the whole block again, and it stopped on pins that were never touched (DRT-1231).
 
 Timing budgets

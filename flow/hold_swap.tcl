@@ -1,16 +1,21 @@
 # Hold repair on the routed database by cell swaps alone: a buffer on a
-# path that misses hold at FF becomes a hold buffer (HB*xp67) of the same
-# flavor that is no wider and keeps every routed pin access as it was. No
-# cell moves and no wire changes, so the routing stays as routed; the
-# space that a narrower cell frees is filled in the final stage.
+# path with less than the aimed hold slack at FF becomes a hold buffer
+# (HB*xp67) of the same flavor that is no wider and keeps every routed pin
+# access as it was, and where no buffer can, the register that captures a
+# path that misses hold becomes its LVT twin. No cell moves and no wire
+# changes, so the routing stays as routed; the space that a narrower cell
+# frees is filled in the final stage.
 #
 # A swap stands only where, within 36 nm (two M1 spacings, beyond the
 # 31 nm tip-to-tip extension) of every via pad that lands on the cell or
 # beside it, the new cell adds no metal: each of its shapes there lies
 # inside a shape of the old cell of the same pin or obstruction, save the
-# pin that the pad itself lands on. That pad must still touch its pin, and
-# keep 18 nm from the cell's other metal. The reading is first tried on the old cell: each of
-# its signal pins must have a via pad on its own metal, or the stage stops.
+# pin that the pad itself lands on. That pad must still touch its pin, as
+# much of it as before (a smaller overlap is a joint narrower than the
+# metal, which sign-off's routing check marks as NS Metal), and keep 18 nm
+# from the cell's other metal. The reading is first tried on the old cell:
+# each of its signal pins must have a via pad on its own metal, or the
+# stage stops.
 #
 # Parasitics are the ones the eco stage extracted (5_2_route.spef); this
 # session extracts nothing, since extraction drops the router's patches
@@ -202,14 +207,43 @@ proc access_change {old new pads} {
     if {!$landed} {
       return "the pad at [lrange $pad 1 2] no longer touches $own"
     }
+    # the pin must cover at least what it covered of the pad: a smaller
+    # overlap leaves a joint narrower than the metal's width (NS Metal)
+    foreach shape [clipped_shapes $old $pad] {
+      lassign $shape pin layer x0 y0 x1 y1
+      if {$pin ne $own} continue
+      set cx0 [expr {max($x0, $px0)}]; set cy0 [expr {max($y0, $py0)}]
+      set cx1 [expr {min($x1, $px1)}]; set cy1 [expr {min($y1, $py1)}]
+      if {$cx0 >= $cx1 || $cy0 >= $cy1} continue
+      set covered 0
+      foreach other $is {
+        lassign $other opin olayer ox0 oy0 ox1 oy1
+        if {$opin eq $own && $olayer eq $layer && $ox0 <= $cx0 && $oy0 <= $cy0 && $ox1 >= $cx1 && $oy1 >= $cy1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        return "$own covers less of the pad at [lrange $pad 1 2] than before"
+      }
+    }
   }
   return {}
 }
 
-# hold buffers of the same flavor, no wider than the cell, widest first
+# hold buffers of the same flavor, no wider than the cell, widest first; for
+# a register, the same cell in LVT, whose layout differs from RVT in the
+# threshold implant alone and whose hold time is shorter
 proc swap_candidates {inst} {
   set master [$inst getMaster]
-  if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> cell flavor]} {
+    return {}
+  }
+  if {[$master isSequential]} {
+    set other [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+    if {$flavor eq "R" && $other ne "NULL"} {
+      return [list [$other getName]]
+    }
     return {}
   }
   set candidates {}
@@ -265,21 +299,26 @@ proc swap_keeping_access {inst} {
   return {}
 }
 
-# buffers on the data path of a path end, from its endpoint back
-proc data_path_buffers {path_end} {
-  set buffers {}
+# buffers on the data path of a path end, from its endpoint back, and the
+# capturing register where the path misses hold
+proc swap_sites {path_end} {
+  set sites {}
   set pins [[$path_end path] pins]
   foreach pin [lrange $pins 1 end] {
     set inst [$pin instance]
     set cell {}
     catch {set cell [$inst liberty_cell]}
     if {$cell eq {} || $cell eq "NULL" || ![$cell is_buffer]} break
-    set name [get_full_name $inst]
-    if {$name ni $buffers} {
-      lappend buffers $name
+    set name [[sta::sta_to_db_inst $inst] getName]
+    if {$name ni $sites} {
+      lappend sites $name
     }
   }
-  return $buffers
+  set capture [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  if {[sta::time_sta_ui [$path_end slack]] < 0.0 && [[$capture getMaster] isSequential]} {
+    lappend sites [$capture getName]
+  }
+  return $sites
 }
 
 set setup_before [corner_slack SS max]
@@ -293,11 +332,11 @@ for {set round 1} {$round <= 20} {incr round} {
   # names only: a swap leaves the path objects stale
   set paths {}
   foreach path_end $ends {
-    lappend paths [data_path_buffers $path_end]
+    lappend paths [swap_sites $path_end]
   }
   set changed 0
-  foreach buffers $paths {
-    foreach name $buffers {
+  foreach sites $paths {
+    foreach name $sites {
       if {[dict exists $swapped $name] || $name in $refused} continue
       set inst [$block findInst $name]
       set old [[$inst getMaster] getName]
@@ -326,7 +365,7 @@ dict for {name masters} $swapped {
   puts "swapped $name [lindex $masters 0] -> [lindex $masters 1]"
 }
 set stream [open $reports/5_3_eco.txt a]
-puts $stream [format "swapped        %d cells (hold buffers of the same flavor, access kept), %d refused" \
+puts $stream [format "swapped        %d cells (access kept), %d refused" \
   [dict size $swapped] [llength $refused]]
 puts $stream [format "after swaps    setup %.1f ps at SS, hold %.1f ps at FF (were %.1f, %.1f)" \
   $setup $hold $setup_before $hold_before]
