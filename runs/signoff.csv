@@ -23,12 +23,12 @@ rfc_frontend,bench_idle_start_ns,14678.5
 rfc_frontend,bench_load_end_ns,9784.38
 rfc_frontend,bench_load_start_ns,4024.38
 rfc_frontend,bench_tile_cycles,192
-rfc_frontend,cell_area_um2,3928.58
+rfc_frontend,cell_area_um2,3928.55
 rfc_frontend,core_area_um2,8924.83
 rfc_frontend,die_area_um2,9337.62
 rfc_frontend,excepted_endpoints,0
 rfc_frontend,exceptions,4
-rfc_frontend,hold_slack_ns,-0.002535
+rfc_frontend,hold_slack_ns,0.00171
 rfc_frontend,period_ns,1.25
 rfc_frontend,power_mw,28.7804
 rfc_frontend,setup_slack_ns,0.064849
