@@ -133,6 +133,29 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 3,929
      - 57.1%
 
+   * - 0c45fa7, hold swaps
+     - rfc_frontend
+     - final and GDS (SIGNOFF PASS)
+     - +64.8
+     - 0
+     - +1.7
+     - 0
+     - 0 router, 0 KLayout
+     - 25,644
+     - 3,929
+     - 57.1%
+   * - 0c45fa7, second pass
+     - rfc_top
+     - final and GDS (sign-off misses hold at FF, the front end's abstract, slew and port skew)
+     - +16.5
+     - 0
+     - -5.3
+     - 0
+     - 0 router, 0 KLayout
+     - 24,347
+     - 4,394
+     - 
+
 Records:
 
 - Sizing of the front end's lanes (sizing.rst) sets LANES to 4 from the first placed counts.
@@ -147,5 +170,9 @@ Records:
   timing.
 - Second pass of the partitions (second-pass.rst) gives the grid, port-register and slew changes
   and the partitions' new sign-off runs.
+- Hold repair after routing (hold-eco.rst) gives the front end's hold swaps, the check's refusals
+  and both partitions' sign-off runs after them.
+- Second pass of the top (top-second-pass.rst) gives the top's rebuild, its sign-off run, flat
+  timing and the project's own scripts on this pass's netlists.
 
 The layout pictures of the placed levels are in images/.

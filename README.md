@@ -8,35 +8,36 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
-The design is **not signed off**. Every level is built by make from synthesis to GDS. In the second
-pass of the partitions (runs/second-pass.rst) the coder's sign-off run ends in SIGNOFF PASS, and
-the front end's misses only hold at FF, by 2.5 ps on two endpoints. The top has not been built
-again on these partitions. Its first-pass run ended in FAIL: the turned partition copies sat
-wrongly in the streamed GDS, which failed its DRC and LVS, and it misses its static drop, 14 slew
-limits and its port-register skew by 1.7 ps. The flow has since changed for each of these. Every
-miss stands in signoff/pending with its figure. Flat timing across the three levels, the scan
-shift through all chains, the four-state reset simulation and the SLVT share passed on the
-first-pass netlists (runs/first-pass.rst, built from commit e0d67f5). Timing on paths through the
-SRAM macros rests on their typical-only views and is an estimate.
+The design is **not signed off**. Every level is built by make from synthesis to GDS. Both
+partitions' sign-off runs end in SIGNOFF PASS (runs/second-pass.rst, runs/hold-eco.rst): the
+front end's last hold miss was repaired after routing by cell swaps that leave every wire in place.
+The top, rebuilt on the partitions of the second pass (runs/top-second-pass.rst), ends in SIGNOFF
+FAIL on two items: hold at FF, -5.3 ps on a scan input, and its layout was made with the front end's
+abstract from before that repair, so make builds the top again from the floorplan. Its drop, DRC,
+LVS and levels now pass; it still misses the slew limit on 5 pins and its port-register skew on one
+register. Every miss stands in signoff/pending with its figure. Flat timing across the three
+levels, the scan shift through all chains, the four-state reset simulation, the SLVT share and the
+idle power passed on this pass's netlists. Timing on paths through the SRAM macros rests on their
+typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, clk_core, SS | met at 1.25 ns | coder +35.2 ps, front end +64.8 ps (second pass, sign-off); top +26.4 ps (first pass, sign-off) | runs/second-pass.rst |
-| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/first-pass.rst |
-| hold, both clocks | met | coder +3.0 ps, front end -2.5 ps at FF (second pass, sign-off, over); top +0.5 ps (first pass) | runs/second-pass.rst |
-| flat timing between levels | met | setup +406.3 ps at SS, hold +2.5 ps at FF, through every partition copy's pins | make flat-timing |
-| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/first-pass.rst |
-| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/first-pass.rst |
+| setup, clk_core, SS | met at 1.25 ns | coder +35.2 ps, front end +64.8 ps, top +16.5 ps (sign-off) | runs/hold-eco.rst, runs/top-second-pass.rst |
+| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/top-second-pass.rst |
+| hold, both clocks | met | coder +3.0 ps, front end +1.7 ps at FF (sign-off); top -5.3 ps at FF on 2 endpoints from scan_in[20] (over) | runs/hold-eco.rst, runs/top-second-pass.rst |
+| flat timing between levels | met | setup +441.0 ps at SS, hold +8.4 ps at FF, through every partition copy's pins | runs/top-second-pass.rst (make flat-timing) |
+| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/top-second-pass.rst |
+| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/top-second-pass.rst |
 | throughput | 192 cycles a tile | 192 (bench_tile_cycles) | bench run workload |
-| cells | about 112,000 placed | 140,364 placed and routed, 18,327 of them hold buffers (over) | runs/first-pass.rst |
+| cells | about 112,000 placed | 139,771 placed and routed over the design (over) | runs/top-second-pass.rst (make check-slvt) |
 | SRAM macros | 28 | 28 | |
 | starting utilization | coder 50%, front end 53% | 50.1%, 53.3% | scripts/check_floorplan.tcl |
 | channels between partitions | at most 12 um | 10.01 and 9.92 um | scripts/check_floorplan.tcl |
 | top aspect | about 1.6:1 | 1.64:1 | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 0.4% over the design (coder 0.6%, front end and top 0%) | make check-slvt |
-| idle power | at most 15% of full load | 3.7% over the four coders and the front end; the top's own cells not yet measured | make check-idle-power |
-| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.346% (second pass); top 3.14% (first pass, over) | sign-off ir |
-| port-register skew | ASAP7: 5% of the period | coder 23.2 ps, front end 47.4 ps (second pass); top 64.2 ps (first pass, over) | sign-off clocks |
+| SLVT share | at most 25% of cells | 0.3% over the design (coder 0.5%, front end 0.1%, top 0.0%) | make check-slvt |
+| idle power | at most 15% of full load | 7.9% over the four coders, the front end and the top's own cells | runs/top-second-pass.rst (scripts/idle_power.py) |
+| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.346%, top 1.00% (sign-off) | runs/hold-eco.rst, runs/top-second-pass.rst |
+| port-register skew | ASAP7: 5% of the period | coder 23.2 ps, front end 47.4 ps; top 72.6 ps on one of 335 registers (over) | sign-off clocks, runs/top-second-pass.rst |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message, and CI checks coverage.
