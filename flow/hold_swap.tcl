@@ -162,6 +162,17 @@ proc touches {shape pad} {
   return [expr {$layer eq $player && $px0 <= $x1 && $px1 >= $x0 && $py0 <= $y1 && $py1 >= $y0}]
 }
 
+# whether a shape of the pin on the layer holds the box
+proc contains {shapes pin layer x0 y0 x1 y1} {
+  foreach shape $shapes {
+    lassign $shape spin slayer sx0 sy0 sx1 sy1
+    if {$spin eq $pin && $slayer eq $layer && $sx0 <= $x0 && $sy0 <= $y0 && $sx1 >= $x1 && $sy1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Empty when the new shapes keep the access of each pad, else the reason.
 # pads: {pin pad} pairs, the pin empty for a pad of another cell
 proc access_change {old new pads} {
@@ -174,15 +185,7 @@ proc access_change {old new pads} {
       lassign $shape pin layer x0 y0 x1 y1
       # more metal of the pin that the pad lands on joins the same net
       if {$pin eq $own} continue
-      set inside 0
-      foreach other $was {
-        lassign $other opin olayer ox0 oy0 ox1 oy1
-        if {$opin eq $pin && $olayer eq $layer && $ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
+      if {![contains $was $pin $layer $x0 $y0 $x1 $y1]} {
         return "$pin metal on $layer near the pad at [lrange $pad 1 2] is new"
       }
     }
@@ -215,15 +218,7 @@ proc access_change {old new pads} {
       set cx0 [expr {max($x0, $px0)}]; set cy0 [expr {max($y0, $py0)}]
       set cx1 [expr {min($x1, $px1)}]; set cy1 [expr {min($y1, $py1)}]
       if {$cx0 >= $cx1 || $cy0 >= $cy1} continue
-      set covered 0
-      foreach other $is {
-        lassign $other opin olayer ox0 oy0 ox1 oy1
-        if {$opin eq $own && $olayer eq $layer && $ox0 <= $cx0 && $oy0 <= $cy0 && $ox1 >= $cx1 && $oy1 >= $cy1} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
+      if {![contains $is $own $layer $cx0 $cy0 $cx1 $cy1]} {
         return "$own covers less of the pad at [lrange $pad 1 2] than before"
       }
     }
