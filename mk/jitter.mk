@@ -4,7 +4,7 @@ RESET_DIR ?= $(BUILD)/reset_runs
 JITTER_RUNS ?= reset_core reset_fab reset_both reset_sweep reset_transfer
 JITTER_SEEDS ?= 1 2 3 4
 
-.PHONY: reset-jitter reset-jitter-fault reset-chain reset-overlap reset-overlap-fault
+.PHONY: reset-jitter reset-jitter-fault reset-chain reset-chain-fault reset-overlap reset-overlap-fault
 
 # the reset runs on the synchronizer model in which each bit may take one clock more
 reset-jitter:
@@ -29,6 +29,16 @@ reset-jitter-fault:
 # a second reset of clk_core alone at each cycle of the first one's handshake
 reset-chain:
 	RTL=$(RTL) scripts/reset_runs.sh $(RESET_DIR)/chain reset_chain "1 2"
+
+# An abort beat for every reset of clk_core, covered or not, must fail it.
+reset-chain-fault:
+	rm -rf $(RESET_DIR)/abort_every_reset
+	mkdir -p $(RESET_DIR)/abort_every_reset
+	cp -r $(RTL) $(RESET_DIR)/abort_every_reset/rtl
+	patch -d $(RESET_DIR)/abort_every_reset -p1 < tests/faults/abort_every_reset.patch
+	if RTL=$(RESET_DIR)/abort_every_reset/rtl scripts/reset_runs.sh $(RESET_DIR)/abort_every_reset/runs reset_chain 1; then \
+	  echo "the chain check passed the fault abort_every_reset"; exit 1; \
+	fi
 
 # A reset of clk_fab that falls at each clk_core edge from 8 before to 12
 # after the first one that sees rst_core_n high, one run an edge.

@@ -26,6 +26,10 @@ module rfc_top (
   logic             fab_reset_n;
   logic             core_reset;
   logic             fab_reset;
+  logic             core_reset_at_fab_sync_n;
+  logic             fab_reset_at_core_sync_n;
+  logic             core_reset_at_fab;
+  logic             fab_reset_at_core;
   logic [3:0]       coder_reset_n;
   logic             frontend_reset_n;
 
@@ -137,16 +141,35 @@ module rfc_top (
     .reset_n     (fab_reset_sync_n)
   );
 
+  // Each pin is also synchronized into the other clock, so that the crossing
+  // learns of the other domain's reset from its pin within a cycle rather than
+  // through the handshake.
+  rfc_reset_sync u_core_reset_sync_fab (
+    .clock       (clk_fab),
+    .reset_pin_n (rst_core_n),
+    .test_mode   (test_mode),
+    .reset_n     (core_reset_at_fab_sync_n)
+  );
+
+  rfc_reset_sync u_fab_reset_sync_core (
+    .clock       (clk_core),
+    .reset_pin_n (rst_fab_n),
+    .test_mode   (test_mode),
+    .reset_n     (fab_reset_at_core_sync_n)
+  );
+
   // The top logic takes its reset from one register stage, the partitions from
   // a second stage beside each partition's pins.
   always_ff @(posedge clk_core) begin
     core_reset_n     <= core_reset_sync_n;
     coder_reset_n    <= {4{core_reset_n}};
     frontend_reset_n <= core_reset_n;
+    fab_reset_at_core <= !fab_reset_at_core_sync_n;
   end
 
   always_ff @(posedge clk_fab) begin
     fab_reset_n <= fab_reset_sync_n;
+    core_reset_at_fab <= !core_reset_at_fab_sync_n;
   end
 
   assign core_reset = !core_reset_n;
@@ -521,6 +544,8 @@ module rfc_top (
     .clk_fab        (clk_fab),
     .core_reset     (core_reset),
     .fab_reset      (fab_reset),
+    .core_reset_at_fab (core_reset_at_fab),
+    .fab_reset_at_core (fab_reset_at_core),
     .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_data     (write_data),
@@ -532,7 +557,8 @@ module rfc_top (
     .read_data      (read_data),
     .read_take      (read_take),
     .abort_valid    (abort_valid),
-    .abort_take     (abort_take)
+    .abort_take     (abort_take),
+    .abort_presented (m_axis_tvalid && (m_axis_tuser == 2'd3))
   );
 
   rfc_top_output u_output (

@@ -3,6 +3,8 @@ module rfc_top_crossing (
   input  logic         clk_fab,
   input  logic         core_reset,
   input  logic         fab_reset,
+  input  logic         core_reset_at_fab,
+  input  logic         fab_reset_at_core,
   input  logic         scan_en,
   input  logic         write_valid,
   input  logic [130:0] write_data,
@@ -14,7 +16,8 @@ module rfc_top_crossing (
   output logic [130:0] read_data,
   input  logic         read_take,
   output logic         abort_valid,
-  input  logic         abort_take
+  input  logic         abort_take,
+  input  logic         abort_presented
 );
 
   localparam int DEPTH = 16;
@@ -35,15 +38,23 @@ module rfc_top_crossing (
   logic [4:0] read_binary_seen;
   logic       fab_down_seen;
   logic       fab_held_seen;
+  logic       core_reset_last;
+  logic       core_release;
+  logic [1:0] fab_reset_edges;
+  logic       overlap_now;
+  logic       overlap_hold;
 
   logic       fab_down;
   logic       fab_held;
   logic       fab_clear;
   logic       fab_run;
   logic       fab_run_next;
-  logic       fab_peer_start;
   logic       fab_active;
-  logic [2:0] aborts_pending;
+  logic       core_reset_at_fab_last;
+  logic       core_reset_start;
+  logic       abort_open;
+  logic       abort_open_last;
+  logic       abort_owed;
   logic [4:0] read_binary;
   logic [4:0] read_binary_next;
   logic [4:0] read_gray;
@@ -123,11 +134,20 @@ module rfc_top_crossing (
     fill         <= write_binary_next - read_binary_seen;
   end
 
+  // A reset of clk_fab whose pin is seen low at the first clk_core edge that
+  // sees rst_core_n high overlaps the core reset, so the note of it that the
+  // handshake brings after the release gives no resume record.
+  assign core_release = core_reset_last && !core_reset;
+  assign overlap_now = core_release ? (fab_reset_edges[1] && !core_held) : overlap_hold;
+
   always_ff @(posedge clk_core) begin
-    resume_pending <= !core_reset && ((resume_pending && !resume_sent) || core_peer_start);
+    core_reset_last <= core_reset;
+    fab_reset_edges <= {fab_reset_edges[0], fab_reset_at_core};
+    overlap_hold    <= !core_reset && overlap_now && !core_peer_start;
+    resume_pending  <= !core_reset && ((resume_pending && !resume_sent) || (core_peer_start && !overlap_now));
 
     // reset values one cycle after release
-    assert (!$fell(core_reset) || (!resume_pending));
+    assert (!$fell(core_reset) || (!resume_pending && !overlap_hold));
   end
 
   // read side
@@ -142,7 +162,7 @@ module rfc_top_crossing (
     .held             (fab_held),
     .clear            (fab_clear),
     .run_next         (fab_run_next),
-    .peer_reset_start (fab_peer_start)
+    .peer_reset_start ()
   );
 
   rfc_sync #(
@@ -156,7 +176,7 @@ module rfc_top_crossing (
   assign fab_active = fab_run && !fab_reset;
   assign read_valid = fab_active && (write_gray_seen != read_gray);
   assign read_data = entry_data[read_binary[3:0]];
-  assign abort_valid = fab_active && (aborts_pending != 3'd0);
+  assign abort_valid = fab_active && abort_owed;
 
   always_comb begin
     if (fab_clear) begin
@@ -169,24 +189,28 @@ module rfc_top_crossing (
   end
 
   always_ff @(posedge clk_fab) begin
-    fab_run     <= fab_run_next;
+    fab_run     <= fab_run_next && !core_reset_at_fab;
     read_binary <= read_binary_next;
     read_gray   <= read_binary_next ^ (read_binary_next >> 1);
   end
 
-  // One abort beat for each reset of clk_core alone. Resets that come while
-  // the sink holds tready low are counted, up to seven.
+  // One abort beat for each reset of clk_core alone. A reset whose pin falls
+  // before the clk_fab edge that takes the abort beat is covered by it, which
+  // only the pin's own synchronizer tells in time.
+  assign core_reset_start = core_reset_at_fab && !core_reset_at_fab_last;
+  assign abort_open = abort_owed || abort_presented;
+
   always_ff @(posedge clk_fab) begin
+    core_reset_at_fab_last <= core_reset_at_fab;
+    abort_open_last        <= abort_open;
     if (fab_reset) begin
-      aborts_pending <= 3'd0;
-    end else if (fab_peer_start && !abort_take && (aborts_pending != 3'd7)) begin
-      aborts_pending <= aborts_pending + 3'd1;
-    end else if (abort_take && !fab_peer_start) begin
-      aborts_pending <= aborts_pending - 3'd1;
+      abort_owed <= 1'b0;
+    end else begin
+      abort_owed <= (abort_owed && !abort_take) || (core_reset_start && !abort_open_last);
     end
 
     // reset values one cycle after release
-    assert (!$fell(fab_reset) || (aborts_pending == 3'd0));
+    assert (!$fell(fab_reset) || !abort_owed);
   end
 
 endmodule

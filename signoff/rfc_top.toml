@@ -72,16 +72,16 @@ reason = "test mode drives each reset tree from its pin, so that the tester cont
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2"]
+to = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2", "u_core_reset_sync_fab.u_stage1", "u_core_reset_sync_fab.u_stage2"]
 modes = ["func"]
-reason = "outside pin, asserted asynchronously and released through the two-flop reset synchronizer of clk_core"
+reason = "outside pin, asserted asynchronously and released through a two-flop reset synchronizer in each clock, that of clk_fab telling the crossing of a core reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
-to = ["u_fab_reset_sync.u_stage1", "u_fab_reset_sync.u_stage2"]
+to = ["u_fab_reset_sync.u_stage1", "u_fab_reset_sync.u_stage2", "u_fab_reset_sync_core.u_stage1", "u_fab_reset_sync_core.u_stage2"]
 modes = ["func"]
-reason = "outside pin, asserted asynchronously and released through the two-flop reset synchronizer of clk_fab"
+reason = "outside pin, asserted asynchronously and released through a two-flop reset synchronizer in each clock, that of clk_core telling the crossing of a fabric reset"
 
 [[crossing]]
 scheme = "synchroniser"
