@@ -359,40 +359,14 @@ Either reset may be applied alone. A reset of clk_core alone clears the configur
 followed on the output by one abort beat, and a reset of clk_fab alone by a resume record
 (interface specification, section Resets).
 
-The block differs from the interface specification in two cases, which ``make reset-chain`` and
-``make reset-overlap`` show and the verification plan explains (section Known weaknesses). Both are
-open, and sign-off lists them as pending misses under rfc_top_reset_chain and
-rfc_top_reset_overlap until the RTL or the specification is changed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - case
-     - interface specification
-     - block
-     - runs that pass
-   * - a second reset of clk_core alone that begins 2 to 11 clk_core cycles after the first one's
-       release, before the first abort beat has been taken
-     - one abort beat for both (section Reset of clk_core alone)
-     - two abort beats
-     - delays of 0, 1 and 12 to 30 cycles, with m_axis_tready high
-   * - a reset of clk_fab whose rst_fab_n falls 0.44, 1.69 or 2.94 ns before rst_core_n rises
-     - neither an abort beat nor a resume record, since the resets overlap (section Resets)
-     - a resume record (status kind 2, flag 6, frame 0, tile 0) ahead of the new stream
-     - falls 4.19 to 9.19 ns before the rise, and 0.81 to 15.81 ns after it
-
-Both runs move the later reset in steps of one clk_core cycle (1.25 ns), so starts between the
-points in the last column were not run. To stay within what was run, the SoC must keep to the
-following:
-
-* A second reset of clk_core alone begins only after the first one's abort beat has been taken. In
-  the runs, with m_axis_tready held high, every second reset that began 12 or more clk_core cycles
-  (15 ns at speed) after the first one's release passed.
-* rst_fab_n never falls between 4.19 ns before and 0.81 ns after a rise of rst_core_n. Both resets
-  asserted together, as at power-up, meet this, because rst_fab_n then falls at least the minimum
-  length of 26.7 ns before rst_core_n rises. A reset of clk_fab that falls 0.81 ns or more after the
-  rise is one alone and gives its resume record.
+Each pin is also synchronized into the other clock, so that the crossing learns of the other
+domain's reset within a cycle. Two resets overlap when rst_fab_n is low at the first clk_core edge
+that sees rst_core_n high, and a second reset of clk_core alone is covered by the first one's abort
+beat when rst_core_n falls before the clk_fab edge that takes that beat. ``make reset-chain`` and
+``make reset-overlap`` run both boundaries in steps of one clk_core cycle, with m_axis_tready high,
+and pass (verification plan, sections Reset chain and Reset overlap). Starts between those steps,
+and a second reset while the sink holds m_axis_tready low, were not run. A pin that changes within
+a flop's setup window of the deciding edge can be taken either way.
 
 Modes and scan
 --------------

@@ -1157,6 +1157,11 @@ m_axis_tready in any cycle.
      - every register to its reset value
      - no abort beat and no resume record, a new stream whose next frame starts at tile 0
 
+The two resets overlap when rst_fab_n is low at the first clk_core edge that sees rst_core_n high.
+Each side learns of the other side's reset from a reset synchronizer of the other pin in its own
+clock, so the clk_fab side takes no FIFO word after the second clk_fab edge that follows the fall
+of rst_core_n.
+
 Crossing pointers
 ~~~~~~~~~~~~~~~~~
 
@@ -1188,10 +1193,11 @@ Reset of clk_core alone
 After every reset of clk_core alone the output side sends exactly one abort beat (tuser 3, tlast),
 after completing a beat that it was already presenting, whether or not a packet was open. It comes
 ahead of every word that the clk_core side writes after the reset. A further reset of clk_core alone
-that begins before the abort has been taken is covered by the same abort. A reset of clk_fab that
-begins before the abort has been taken may lose it, like any word before a resume record. The
-abort tells the sink to discard the unfinished frame. The next frame starts at tile 0, with the
-reset configuration, so every tile is raw until a CDF packet has been loaded.
+whose rst_core_n falls before the clk_fab edge at which the abort beat is taken is covered by the
+same abort. A reset of clk_fab that begins before the abort has been taken may lose it, like any
+word before a resume record. The abort tells the sink to discard the unfinished frame. The next
+frame starts at tile 0, with the reset configuration, so every tile is raw until a CDF packet has
+been loaded.
 
 Shared resources
 ----------------

@@ -658,7 +658,7 @@ def main():
                         help="the flow's chain report of a module, whose lengths the netlist must have")
     parser.add_argument("--models", nargs="*", default=sorted(glob.glob(os.path.join(REPOSITORY, "rtl/macro/*.sv"))),
                         help="simulation models of the macros")
-    parser.add_argument("--unscanned", default=r"reset_sync\.u_stage[12]$",
+    parser.add_argument("--unscanned", default=r"reset_sync(_core|_fab)?\.u_stage[12]$",
                         help="flops allowed outside the chains (a regular expression on the instance name)")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--margin", type=int, default=512, help="cycles shifted beyond the longest chain")
