@@ -55,7 +55,8 @@ inputs_cts = flow/util.tcl flow/corners.tcl flow/cts.tcl flow/clock_skew.tcl flo
 inputs_global_route = flow/util.tcl flow/corners.tcl flow/global_route.tcl flow/long_nets.tcl flow/port_balance.tcl \
   flow/$1/settings.tcl $(wildcard flow/$1/route_balance.tcl flow/$1/port_registers.tcl) $(call constraints,$1)
 inputs_detail_route = flow/util.tcl flow/corners.tcl flow/detail_route.tcl flow/$1/settings.tcl $(call constraints,$1)
-inputs_eco = flow/util.tcl flow/corners.tcl flow/eco.tcl flow/hold_swap.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_eco = flow/util.tcl flow/corners.tcl flow/eco.tcl flow/hold_swap.tcl flow/$1/settings.tcl $(call constraints,$1) \
+  $(wildcard flow/$1/route_fix.tcl)
 inputs_final = flow/util.tcl flow/corners.tcl flow/final.tcl flow/stream.py flow/$1/settings.tcl $(call constraints,$1) \
   $(if $(filter rfc_top,$1),$(block_layouts))
 
@@ -147,9 +148,11 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/stamps/global_route | $(BUILD)/%/4_c
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/detail_route | $(BUILD)/%/5_1_global_route.odb
 	$(call openroad_stage,detail_route)
 
-# what the routed wires still miss
+# what the routed wires still miss, and at the top what sign-off reads
+# beyond that
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco | $(BUILD)/%/5_2_route.odb
 	$(call openroad_stage,eco)
+	$(if $(wildcard flow/$*/route_fix.tcl),$(call run_stage,route_fix,$(OPENROAD) -no_init -exit flow/$*/route_fix.tcl))
 
 # filler, antennas, the final database and its GDS
 $(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/final | $(BUILD)/%/5_3_eco.odb
