@@ -1,6 +1,7 @@
 source flow/util.tcl
 source flow/corners.tcl
 source flow/eco_count.tcl
+source flow/eco_wires.tcl
 
 # the routed base on its final parasitics
 set base $::env(ECO_BASE)
@@ -10,6 +11,7 @@ foreach corner $flow_corners {
   read_spef -corner $corner $base/6_final.spef
 }
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
 # eco_cells {name master {pin net ...} {{spare_master {pin spare_pin ...}} ...}},
 # eco_cut {net old_driver pin} and eco_dead {name ...}, from flow/eco_patch.py
@@ -28,14 +30,9 @@ foreach corner $flow_corners {
 
 set snapshot [placement_snapshot]
 
-# routing layers as the base had them
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
 remove_fillers
-global_route -start_incremental
 
-# Nets whose pins change lose their wires, and the global router gives them
-# new guides.
+# nets whose pins change, to be routed again
 set touched [dict create]
 proc touch {net} {
   global touched
@@ -229,6 +226,7 @@ for {set round 0} {$round < 8} {incr round} {
 set spare_reach [ord::microns_to_dbu 10.0]
 set used_spares {}
 set new_cells {}
+set patch_insts {}
 foreach cell $eco_cells {
   lassign $cell name master pins options
   if {![dict exists $targets $name]} {
@@ -259,6 +257,7 @@ foreach cell $eco_cells {
       $iterm disconnect
     }
     lappend used_spares "[$inst getName] ($name, [format %.1f [ord::dbu_to_microns $best_distance]] um)"
+    lappend patch_insts $inst
   } else {
     set master_object [[ord::get_db] findMaster $master]
     if {[$block findInst $name] ne "NULL"} {
@@ -272,6 +271,7 @@ foreach cell $eco_cells {
       lappend mapping $pin $pin
     }
     lappend new_cells $name
+    lappend patch_insts $inst
   }
   foreach {pin net_name} $pins {
     set net [$block findNet $net_name]
@@ -310,7 +310,62 @@ set changes [placement_changes $snapshot]
 set eco_count [check_eco_cells $changes]
 report_line "eco cells      [llength [dict get $changes added]] added, [llength [dict get $changes moved]] moved, $eco_count counted (limit $eco_cell_limit); [llength [dict get $changes removed]] removed, [llength [dict get $changes resized]] resized"
 
-# nets left without pins go; the others lose their wires
+# The router keeps the wires of nets that it was not given to route, and a
+# wire on M1 or M2 over a patch cell can cover a pin that it then cannot
+# reach. Such nets are routed again too, if they have no wires on M5, V5
+# and M6 and no rule.
+set bin [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach inst $patch_insts {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set path [odb::new_dbWirePath]
+set shape [odb::new_dbWirePathShape]
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getNonDefaultRule] ne "NULL"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set paths [odb::new_dbWirePathItr]
+  $paths begin $wire
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    while {!$found && [$paths getNextShape $shape]} {
+      set object [odb::dbWirePathShape_shape_get $shape]
+      if {[$object isVia]} continue
+      if {[[$object getTechLayer] getName] ni {M1 M2}} continue
+      set box [$object getBox]
+      foreach x [lsort -unique [list [expr {[$box xMin] / $bin}] [expr {[$box xMax] / $bin}]]] {
+        foreach y [lsort -unique [list [expr {[$box yMin] / $bin}] [expr {[$box yMax] / $bin}]]] {
+          if {![dict exists $bins "$x $y"]} continue
+          foreach cell [dict get $bins "$x $y"] {
+            lassign $cell x_min y_min x_max y_max
+            if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+              set found 1
+            }
+          }
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  if {$found && ![on_frozen_layers $net]} {
+    lappend crossing [$net getName]
+    touch $net
+  }
+}
+report_line "crossing nets  [llength $crossing] wired over patch cells on M1 and M2, routed again"
+
+# Nets left without pins go and the others lose their wires, but a net
+# keeps its paths on M5 and M6 and its vias up to them, to be put back after
+# the route. Its vias down to M4 are where the route must reach it.
+set kept [dict create]
+set landings {}
 set rerouted 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
@@ -320,92 +375,116 @@ foreach net_name [dict keys $touched] {
     continue
   }
   if {[$net getWire] ne "NULL"} {
+    if {[on_frozen_layers $net]} {
+      set paths {}
+      foreach op [wire_ops [$net getWire]] {
+        if {[lindex $op 0] in {path junction}} {
+          lappend paths [list $op]
+        } else {
+          lset paths end [linsert [lindex $paths end] end $op]
+        }
+      }
+      foreach path $paths {
+        set layer [lindex $path 0 1]
+        set vias [lmap op $path {
+          if {[lindex $op 0] ne "tech_via"} continue
+          lindex $op 2
+        }]
+        if {$layer ni {M5 M6} && ![llength [lsearch -all -inline -regexp $vias {^VIA(45|56)}]]} continue
+        if {[lindex $path 0 0] eq "junction" || [lsearch -index 0 $path via] >= 0} {
+          utl::error FLW 114 "net $net_name has a junction or a generated via on $frozen_layers"
+        }
+        dict lappend kept $net_name {*}$path
+        foreach op $path {
+          if {[lindex $op 0] eq "point"} {
+            set point [lrange $op 2 3]
+          } elseif {[lindex $op 0] eq "tech_via" && [string match VIA45* [lindex $op 2]]} {
+            foreach box [[$tech findVia [lindex $op 2]] getBoxes] {
+              if {[[$box getTechLayer] getName] eq "M4"} {
+                lassign $point x y
+                lappend landings [list $net_name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              }
+            }
+          }
+        }
+      }
+    }
     odb::dbWire_destroy [$net getWire]
   }
   incr rerouted
 }
-report_line "nets rerouted  $rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+report_line "nets rerouted  $rerouted, [dict size $kept] of them keep their wires on $frozen_layers ([llength $landings] vias to M4)"
 
-# The global router has no layer range of its own for a net, so the guides
-# of rerouted nets on M5 and M6, and their vias up to those layers, move two
-# layers down to M3 and M4 of the same direction. Adjacent guides stay
-# adjacent. The detailed router still leaves its guides for short steps onto
-# M5 and M6, so this reduces the wiring there but does not prevent it.
-set tech [[ord::get_db] getTech]
-set lowered 0
-set unguided {}
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} continue
-  set guides [$net getGuides]
-  if {![llength $guides]} {
-    lappend unguided $net_name
-  }
-  foreach guide $guides {
-    set layer [[$guide getLayer] getName]
-    set via_layer $layer
-    if {[$guide getViaLayer] ne "NULL"} {
-      set via_layer [[$guide getViaLayer] getName]
-    }
-    if {$layer ni {M5 M6} && $via_layer ni {M5 M6}} continue
-    odb::dbGuide_create $net [$tech findLayer [string map {M5 M3 M6 M4} $layer]] \
-      [$tech findLayer [string map {M5 M3 M6 M4} $via_layer]] [$guide getBox] [$guide isCongested]
-    odb::dbGuide_destroy $guide
-    incr lowered
-  }
+# Detailed route on M2 to M4 in a session of its own on the DEF
+# (flow/eco_route.tcl), where only the port nets are held as special wiring.
+# In this session the router ripped up neighbours on M5 and M6 too, clock
+# nets among them, which sign-off holds as the base has them.
+set route_dir $build/eco_route
+file mkdir $route_dir $build/logs
+write_def $route_dir/patched.def
+set eco_nets [lmap net_name [dict keys $touched] {
+  if {[$block findNet $net_name] eq "NULL"} continue
+  set net_name
+}]
+set stream [open $route_dir/nets.tcl w]
+puts $stream [list set eco_nets $eco_nets]
+puts $stream "set eco_landings {"
+foreach landing $landings {
+  puts $stream "  [list $landing]"
 }
-report_line "guides         $lowered on M5 and M6 lowered, [llength $unguided] rerouted nets without guides"
-
-# The clock nets' rule of double spacing is taken off for the detailed route
-# and put back after it. A new router session reads the base's clock wires
-# as 100 spacing markers against the rails on M1 and M2, which its later
-# passes clear by ripping up those clock nets, wired on M5 and M6 too.
-# Sign-off holds such nets to the LEF's spacing.
-set rule_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
-    lappend rule_nets $net [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
-  }
-}
-report_line "rules          [expr {[llength $rule_nets] / 2}] nets routed without their non-default rule"
-
-# Detailed route of the touched nets, on the wires of the others. The router
-# may still rip up a net that was not touched, and stops with DRT-1231 where
-# such a net has a pin without a stored access point; that net then loses
-# its wires too and the route is run again.
+puts $stream "}"
+close $stream
+file delete -force $reports/eco_route_drc.rpt
 set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_route_drc.rpt -output_maze $build/eco_route_maze.log -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} {
-    utl::error FLW 98 "the ECO route failed: $message"
-  }
-  foreach {line pin_name} $pins {
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getNet]
-    report_line "route          DRT-1231 on $pin_name, its net [$net getName] is rerouted"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+if {[catch {exec $::env(OPENROAD) -no_init -exit flow/eco_route.tcl >& $build/logs/eco_route.log} message]} {
+  utl::error FLW 98 "the ECO route failed, see $build/logs/eco_route.log: $message"
+}
+
+# The wires of the rerouted nets, with the kept paths of those that had
+# any, and of every other net whose wires the route changed, are written
+# into this database.
+set ripped {}
+set ripped_frozen {}
+source $route_dir/wires.tcl
+foreach entry $eco_wires {
+  lassign $entry net_name ops
+  set net [$block findNet $net_name]
+  if {![dict exists $touched $net_name]} {
+    lappend ripped $net_name
+    if {[on_frozen_layers $net]} {
+      lappend ripped_frozen $net_name
     }
-    dict set touched [$net getName] 1
+  }
+  if {[dict exists $kept $net_name]} {
+    lappend ops {*}[dict get $kept $net_name]
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength $ops]} {
+    encode_wire $net $ops
   }
 }
-foreach {net rule} $rule_nets {
-  $net setNonDefaultRule $rule
+report_line "ripped up      [llength $ripped] other nets routed again by the router: [lrange $ripped 0 19]"
+if {[llength $ripped_frozen]} {
+  utl::error FLW 116 "the ECO route changed nets wired on $frozen_layers in the base: $ripped_frozen"
 }
 set frozen_wired {}
-foreach net_name [dict keys $touched] {
+foreach net_name [concat [dict keys $touched] $ripped] {
   set net [$block findNet $net_name]
   if {$net ne "NULL" && [on_frozen_layers $net]} {
     lappend frozen_wired $net_name
   }
 }
-report_line "frozen layers  [llength $frozen_wired] rerouted nets wired on $frozen_layers: [lrange $frozen_wired 0 19]"
+report_line "frozen layers  [llength $frozen_wired] rerouted nets wired on $frozen_layers, [dict size $kept] of them as in the base"
+set new_wired [lmap net_name $frozen_wired {
+  if {[dict exists $kept $net_name]} continue
+  set net_name
+}]
+if {[llength $new_wired]} {
+  utl::error FLW 115 "the ECO route wired nets on $frozen_layers: $new_wired"
+}
 set violations 0
 if {[file exists $reports/eco_route_drc.rpt]} {
   set drc [open $reports/eco_route_drc.rpt]

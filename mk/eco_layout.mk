@@ -7,7 +7,7 @@ PYTHON ?= python3
 .PHONY: eco-layout final-rfc_coder_eco views-rfc_coder_eco
 
 eco_liberty = $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*))
-inputs_eco_layout = flow/util.tcl flow/corners.tcl flow/eco_patch.py flow/eco_layout.tcl flow/eco_timing.tcl flow/eco_swap.tcl flow/eco_count.tcl \
+inputs_eco_layout = flow/util.tcl flow/corners.tcl flow/eco_patch.py flow/eco_layout.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_timing.tcl flow/eco_swap.tcl flow/eco_count.tcl \
   flow/rfc_coder/settings.tcl $(call constraints,rfc_coder)
 
 # The base's final stamp stands for its database, so that the ECO is redone
