@@ -102,6 +102,13 @@ Runs
      - -203.0
      - +9.6
      - +5.4
+   * - 8
+     - e2d6fff, port nets held (section Route with the port nets held)
+     - 6
+     - 35, 0
+     - -204.3
+     - +6.3
+     - +5.5
 
 Run 1 stopped on its own timing check (FLW-0100). Its worst path ran from u_cdf.s2_init
 through the patch and a spare inverter 13 um away into u_cdf.adapted_row[27], where the base's
@@ -303,11 +310,88 @@ What remains is to have the router check the rerouted nets against the held ones
 holding only the nets wired on M5, V5 and M6 as special wiring, which leaves the others to the
 router's full checks.
 
+Route with the port nets held
+-----------------------------
+
+Run 7 showed that the router does not check corner spacing and end-of-line rules against special
+wiring. Run 8 holds as special wiring only the 172 port nets, whose pins on M5 and M6 lie above the
+route's M2 to M4 and which stopped run 5 with DRT-0415 as regular nets. Every other net stays a
+regular net, which the router checks in full and may rip up on M1 to M4. The layout session writes
+the patched DEF and runs flow/eco_route.tcl on it, which routes the 141 nets of run 7 (the changed
+nets and the 63 nets wired over patch cells on M1 and M2) on M2 to M4 with the clock nets' rule
+taken off, and writes out every net whose shapes changed. The layout session then rebuilds those
+wires in the patched database and stops (FLW 116) on a changed net that the base wired on M5, V5 or
+M6.
+
+Two scratch runs (four threads) came before the committed scripts. Holding the 744 nets wired on
+M5, V5 and M6 (run 8a) still left 3 corner-spacing violations on M3 between rerouted and held nets,
+and 51 router markers between untouched held nets that did not clear. Holding the port nets alone
+(run 8c) routed clean. ``make views-rfc_coder_eco`` with the committed scripts (commit e2d6fff,
+four threads) reproduced run 8c:
+
+.. code-block:: text
+
+   crossing nets  63 wired over patch cells on M1 and M2, routed again
+   nets rerouted  141, 2 of them keep their wires on M5 V5 M6 (4 vias to M4)
+   ripped up      0 other nets routed again by the router:
+   frozen layers  2 rerouted nets wired on M5 V5 M6, 2 of them as in the base
+   detailed route 0 violations, 0 unrouted nets, 0 antenna nets, 633 s
+   routed         -204.3 ps setup slack at SS through 41 cells
+   setup repair   44 threshold swaps
+   SS             setup 6.3 ps (routed -204.3), hold 39.0 ps (routed 39.0)
+   FF             setup 337.0 ps (routed 337.0), hold 5.5 ps (routed 5.5)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - run 7
+     - run 8a
+     - run 8
+   * - router markers, pass by pass
+     - 291, 27, 16, 0
+     - 448, 66, 58, 51, 51 (stopped)
+     - 393, 12, 6, 4, 4, 0
+   * - nets that differ on M5, V5 and M6 from the base
+     - 0
+     - 0
+     - 0
+   * - sign-off routing check
+     - 27 violations
+     - 3 violations
+     - pass
+   * - setup at SS after swaps (ps)
+     - +9.6 (47 swaps)
+     - +7.4 (22 swaps)
+     - +6.3 (44 swaps)
+
+The port nets' wiring below M5 is still special in the route session, so the router does not check
+it against the rerouted nets for corner spacing and end-of-line rules. Run 8 passes the routing
+check, but another patch could meet that gap. The rerouted nets over patch cells cost setup as in
+run 7 (-204.3 ps before the swaps against -132.5 ps in run 6). The route session sets no limit on
+the router's passes. The write-back of a net that the router changed without being asked never ran,
+since no such net occurred, and neither did the FLW 116 stop.
+
+Sign-off of run 8
+-----------------
+
+``make signoff-rfc_coder_eco SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` on the database of run 8
+ended in SIGNOFF PASS, with 29 checks passed and antenna, rebuilt, levels, faults and record not
+applicable. The three pending rows of the frozen layers were removed before the run.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 80 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... setup_slack_ns=0.006335 hold_slack_ns=0.007314 ... eco_cells=35
+   SIGNOFF PASS rfc_coder_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO top was then built again from this coder (``make views-rfc_top_eco``).
+
 Not checked
 -----------
 
-The full sign-off run is that of run 4. On run 6, which build/rfc_coder_eco now holds, only
-frozen, goals, routing, lvs and placement were run (``--only``), and all but frozen passed; its
-slack figures are the flow's. Run 7 was not signed off beyond the checks in section Route on held
-wiring. The ECO top and its views were not built from this coder. The
-frozen layers remain open, and the record check waits for a run with --record.
+The DRC check ran on the windows that sign-off draws, not on the whole die. Runs 8a and 8c were
+judged with ``--only frozen,routing,lvs,placement,goals,drc,slack`` in a scratch folder, and only
+the committed run 8 had a whole sign-off run.

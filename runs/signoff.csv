@@ -29,13 +29,13 @@ rfc_coder_eco,die_area_um2,10551.1
 rfc_coder_eco,eco_cells,35
 rfc_coder_eco,excepted_endpoints,0
 rfc_coder_eco,exceptions,4
-rfc_coder_eco,hold_slack_ns,0.007142
+rfc_coder_eco,hold_slack_ns,0.007314
 rfc_coder_eco,period_ns,1.25
-rfc_coder_eco,power_mw,40.1037
-rfc_coder_eco,setup_slack_ns,0.007019
+rfc_coder_eco,power_mw,40.1043
+rfc_coder_eco,setup_slack_ns,0.006335
 rfc_coder_eco,synth_cells,17538
 rfc_coder_eco,timed_endpoints,11434
-rfc_coder_eco,wire_length_um,104112
+rfc_coder_eco,wire_length_um,104160
 rfc_frontend,bench_cycles,13221
 rfc_frontend,bench_idle_end_ns,16178.5
 rfc_frontend,bench_idle_start_ns,14678.5
@@ -60,19 +60,19 @@ rfc_top,bench_idle_start_ns,14678.5
 rfc_top,bench_load_end_ns,9784.38
 rfc_top,bench_load_start_ns,4024.38
 rfc_top,bench_tile_cycles,192
-rfc_top,cell_area_um2,4452.59
+rfc_top,cell_area_um2,4420.87
 rfc_top,core_area_um2,72195.1
 rfc_top,die_area_um2,73407.8
-rfc_top,excepted_endpoints,614
+rfc_top,excepted_endpoints,634
 rfc_top,exceptions,12
-rfc_top,hold_slack_ns,0.004754
+rfc_top,hold_slack_ns,0.005111
 rfc_top,max_delays_ns,1.25
 rfc_top,period_ns,1.25
-rfc_top,power_mw,191.847
-rfc_top,setup_slack_ns,0.087677
-rfc_top,synth_cells,21396
-rfc_top,timed_endpoints,31014
-rfc_top,wire_length_um,235963
+rfc_top,power_mw,191.866
+rfc_top,setup_slack_ns,0.078902
+rfc_top,synth_cells,21132
+rfc_top,timed_endpoints,31050
+rfc_top,wire_length_um,237239
 rfc_top_eco,bench_cycles,13221
 rfc_top_eco,bench_idle_end_ns,16178.5
 rfc_top_eco,bench_idle_start_ns,14678.5
