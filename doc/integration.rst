@@ -8,11 +8,11 @@ from the decoder's reconstruction stage beside the west edge, and the output str
 write bridge across the die from the east edge. Formats and records are given in the interface
 specification, and the sizes and budgets are derived in the specification.
 
-The design is not signed off. In the third pass the sign-off runs of rfc_coder, rfc_frontend and
-rfc_top pass, while the two reset cases in section Resets stay open as pending misses. Figures
-below are those of the third pass (run record Third pass), whose top is the build of its section
-Top, second build. They are read from that pass's views, sign-off runs and reports, unless a row
-names another run. Coordinates are given as rules, and the LEF of the delivered revision gives
+The base revision is signed off: the sign-off runs of rfc_coder, rfc_frontend and rfc_top pass.
+The partitions' figures below are those of the third pass (run record Third pass), and the top's
+those of its rebuild with the reset crossing (run record Top rebuild with the reset crossing), on
+the same outline, pins and grid. They are read from those runs' views, sign-off runs and reports,
+unless a row names another run. Coordinates are given as rules, and the LEF of the delivered revision gives
 every pin's exact place.
 
 Outline
@@ -169,7 +169,7 @@ the drop in the SoC's bumps and package comes on top of the block's 2%.
    * - rfc_top's grid, from the M9 straps to a cell or a partition pin
      - 1.5%
      - 0.97% (VDD), 1.00% (VSS)
-     - sign-off, third pass
+     - sign-off, top rebuild
    * - inside a coder
      - 0.5%
      - 0.313% (VDD), 0.296% (VSS)
@@ -187,17 +187,17 @@ the drop in the SoC's bumps and package comes on top of the block's 2%.
      - value
      - run
    * - the bench's load window, at TT
-     - 191.8 mW
-     - sign-off power, third pass
+     - 191.9 mW
+     - sign-off power, top rebuild
    * - of which the standard cells
      - 31.7 mW
-     - scripts/idle_power.py, third pass
+     - scripts/idle_power.py, top rebuild
    * - of which the 28 SRAMs
      - 160.2 mW
      - the partitions' sign-off power, third pass
    * - standard cells idle against load
-     - 8.8%
-     - scripts/idle_power.py, third pass
+     - 8.9%
+     - scripts/idle_power.py, top rebuild
 
 The SRAMs have no power model. Sign-off takes the placeholder power of the kit's fakeram7 and
 fakeregfile views and adds 1.5 mW for each 1R1W macro and 2.0 mW for each 64x256, 44 mW over the
@@ -251,17 +251,17 @@ with the block's port registers. The port budgets count from the mean arrival be
      - TT
      - FF
    * - clk_core
-     - 864.8 ps
-     - 607.4 ps
-     - 458.5 ps
+     - 871.6 ps
+     - 611.9 ps
+     - 461.4 ps
    * - clk_fab
-     - 257.0 ps
-     - 190.9 ps
-     - 152.7 ps
+     - 265.5 ps
+     - 198.0 ps
+     - 159.1 ps
 
-These are the sign-off clock figures of the third pass, in the functional mode. The Liberty views
-also give the insertion delay as min_clock_tree_path and max_clock_tree_path arcs. For clk_core
-at SS the third pass's view gives 681.8 ps as the minimum and 379.1 ps as the maximum of a rising
+These are the top's sign-off clock figures (port-register skew check, functional mode). The
+Liberty views also give the insertion delay as min_clock_tree_path and max_clock_tree_path arcs.
+For clk_core at SS the view gives 708.7 ps as the minimum and 400.8 ps as the maximum of a rising
 edge, so its maximum lies below its minimum, and the mean arrival above is the figure to use.
 
 Port timing
@@ -269,9 +269,9 @@ Port timing
 
 The budgets below are the external delays that the block is signed off with. They count from the
 mean clock arrival at the block's registers, which the delivered SDC gives as a -reference_pin on
-every port delay. In the third pass that is u_decoder.cdf_valid for clk_core and
-u_output.m_axis_tdata[103] for clk_fab in the functional mode, and res_data_q[0] and
-u_crossing.read_gray[3] in the shift mode. The SoC's paths to and from these ports must fit in the
+every port delay. In the delivered views that is u_merge.gen_receive[0].u_receive.gen_entry[5].word[13]
+for clk_core and u_output.m_axis_tdata[10] for clk_fab in the functional mode, and blk_ready_q and
+core_reset_at_fab in the shift mode. The SoC's paths to and from these ports must fit in the
 budgets for setup. Every minimum delay is 0 ps, counted from the same arrival.
 
 .. list-table::
@@ -325,11 +325,12 @@ The timing views carry no driving cell, because write_timing_model would add its
 arc. They have no combinational arc from port to port. Every port of rfc_top is taken by or driven
 from a register of the top or of a partition, and the top holds no SRAM of its own.
 
-The third pass's sign-off meets setup, hold and recovery in both modes at SS, TT and FF, the ports'
-paths included. Its worst hold is +4.8 ps at FF, on a scan path inside the top (res_data_q[24] to
-res_data_q[23]), and its worst output hold +58.8 ps at FF, at pix_ready. The port registers'
-clock arrivals lie within 38.4 ps of the mean for clk_core (335 registers, at SS) and 19.4 ps for
-clk_fab (145 registers, at FF), where the functional mode allows 62.5 ps and 83.35 ps.
+The top's sign-off meets setup, hold and recovery in both modes at SS, TT and FF, the ports' paths
+included. Its worst setup is +78.9 ps at SS, its worst hold +5.1 ps at FF on a scan path inside the
+crossing FIFO (u_crossing.gen_entry[13].word[52] to word[4]), and its worst output hold +57.8 ps at
+FF, at m_axis_tdata[30]. The port registers' clock arrivals lie within 54.9 ps of the mean for
+clk_core (335 registers, at SS) and 8.8 ps for clk_fab (142 registers, at SS), where the functional
+mode allows 62.5 ps and 83.35 ps.
 
 Resets
 ------
@@ -514,7 +515,8 @@ the base front end, which the ECO leaves unchanged.
 rfc_top's GDS already holds the partitions' layouts, and the partitions' folders serve timing
 across the hierarchy, with every level's netlist and SPEF as ``make flat-timing`` reads them. The
 ECO revision is built after the base one and never beside it, because its stages start from the
-base databases. Both revisions' hand-off folders were made from the third pass's databases.
+base databases. Both revisions' hand-off folders were made from the partitions of the third pass,
+the top of its rebuild with the reset crossing and the ECO coder of its run 8.
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ places them as macros beside its own logic.
    * - top
      - rfc_top
      - 1
-     - 25,062 of its own
+     - 24,478 of its own
      - the five partitions
    * - coder
      - rfc_coder
@@ -43,10 +43,11 @@ places them as macros beside its own logic.
      - 25,414 at 4 lanes
      - R0 to R3 (fakeregfile_128x64, u_r0 to u_r3)
 
-The whole design is 4 x 20,514 + 25,414 + 25,062 = 132,532 placed cells and 4 x 6 + 4 = 28
+The whole design is 4 x 20,514 + 25,414 + 24,478 = 131,948 placed cells and 4 x 6 + 4 = 28
 macros. Every macro sits behind a wrapper whose macro instance is u_macro. The counts are those of
-the third pass's routed databases (run record, section Third pass), with taps, filler and decap
-left out and hold buffers, clock tree and repair buffers included. The first plan gave
+the routed databases of the third pass for the partitions and of the top's rebuild with the reset
+crossing (run records, sections Third pass and Top rebuild with the reset crossing), with taps,
+filler and decap left out and hold buffers, clock tree and repair buffers included. The first plan gave
 4 x 21,000 + 18,000 + 10,000 = 112,000. The coder came out near its plan. The front end and the
 top are larger than planned, and most of their registers are buffers and FIFOs: the front end's
 lane read buffers and beat FIFO, and the top's receive buffers and crossing FIFO (table below). No
@@ -60,8 +61,7 @@ Sizing). The cells entries of the sign-off limits (42,000 for the coder, 36,000 
 and 20,000 for the top) are twice the first estimates, and sign-off's size check allows each
 synthesized netlist 1.5 times its entry. The outline goals of the limits hold the areas.
 
-The cells of each level by kind, from scripts/cell_census.tcl on the third pass's routed
-databases, are:
+The cells of each level by kind, from scripts/cell_census.tcl on the same routed databases, are:
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ databases, are:
    * - registers
      - 2,503
      - 5,263
-     - 7,356
+     - 7,366
    * - clock gates
      - 8
      - 37
@@ -81,27 +81,27 @@ databases, are:
    * - logic from synthesis
      - 14,046
      - 17,134
-     - 12,760
+     - 12,482
    * - clock tree buffers
      - 384
      - 802
-     - 1,461
+     - 1,475
    * - hold buffers
      - 1,723
      - 1,008
-     - 1,855
+     - 1,557
    * - other repair buffers
      - 1,776
      - 1,169
-     - 1,467
+     - 1,429
    * - spares and tie cells
      - 74
      - 1
-     - 82
+     - 88
    * - total
      - 20,514
      - 25,414
-     - 25,062
+     - 24,478
 
 The registers are what set each level's size:
 
@@ -155,7 +155,7 @@ The registers are what set each level's size:
      - 495
    * - top
      - merge control, crossing pointers and synchronizers, reset synchronizers
-     - 524
+     - 534
 
 Throughput
 ----------

@@ -212,6 +212,28 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 20,549
      - 
      - 
+   * - 598d5cc, top rebuild with the reset crossing
+     - rfc_top
+     - final and GDS (SIGNOFF PASS)
+     - +78.9
+     - 0
+     - +5.1
+     - 0
+     - 0 router, 0 KLayout
+     - 24,478
+     - 4,421
+     - 77.7% (partitions count as macros)
+   * - e2d6fff, ECO layout run 8
+     - rfc_coder_eco
+     - final and GDS (SIGNOFF PASS)
+     - +6.3
+     - 0
+     - +5.5
+     - 
+     - 0 router
+     - 20,549
+     - 2,583
+     - 
 
 Records:
 
@@ -236,7 +258,10 @@ Records:
 - Third pass (third-pass.rst) gives every level's rebuild from an empty build folder with that
   change, and its sign-off runs.
 - ECO layout (eco-layout.rst) gives the ECO coder's patch, its placement and routing on the base
-  coder, the threshold swaps and the frozen-layer misses.
+  coder, the threshold swaps, the attempts on the frozen layers and run 8, which keeps them.
+- Top rebuild with the reset crossing (reset-crossing.rst) gives the RTL change for the two
+  failing reset runs, the top's rebuild on the third pass's partitions, the top-only repair of
+  what its first sign-off run read, and the sign-off runs and own scripts that followed.
 - ECO function (eco-function.rst) gives the ECO revision's patch and synthesis, its vectors, the
   bench, mutation and coverage runs of both ECO configurations, and each revision's vectors on the
   other revision.

@@ -8,51 +8,47 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
-The design is **not signed off**. The third pass built every level from an empty build folder
-(runs/third-pass.rst), and `signoff` ends in SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_top,
-and again with `--release` at each of them. Of the project's own scripts, flat timing, scan shift,
-the four-state reset runs, the SLVT share, the idle power, the final floorplan check, the review
-runs and the jitter runs pass. Two reset runs fail, and they are why the design is not signed off: a
-second reset of clk_core that begins 2 to 11 cycles after the first one's release gives two abort
-beats (make reset-chain), and a reset of clk_fab that begins in the last 3 ns of a reset of clk_core
-gives a resume record that the interface specification forbids after overlapping resets (make
-reset-overlap). Both are differences of the frozen RTL from the interface specification, and both
-stand in signoff/pending with their figures, as do two bench runs that reach less than review
-finding R6 and the reset sweep ask for. The ECO revision (luma adaptation steps) is laid out on the
-routed base coder with 35 added cells and meets timing, but its wiring changes 30, 7 and 8 nets on
-the frozen layers M5, V5 and M6, so the ECO coder's sign-off stays open on those items
-(runs/eco-layout.rst). The ECO top's database is the base top's, which the command refuses to
-compare with itself in its frozen check, and so it measures no added or moved cells for the
-eco_cells goal either. Both items stand in signoff/pending as 'tool:' rows, and make's check that
-the ECO coder's abstract and the top's synthesis equal the base's stands in for them. The ECO top's
-last full sign-off run passed 27 checks, with the frozen check and the levels check (the ECO coder's
-run is OPEN) open, and ended in SIGNOFF FAIL on that goal, which was listed after the run. Timing on
-paths through the SRAM macros rests on their typical-only views and is an estimate.
+The base revision is **signed off**: `signoff` ends in SIGNOFF PASS at rfc_coder, rfc_frontend and
+rfc_top on commit da5aa95, and the project's own scripts pass (flat timing, scan shift, four-state,
+SLVT share, idle power, final floorplan, review runs, and the jitter, chain and overlap reset runs).
+The partitions are the third pass's layouts (runs/third-pass.rst). The top was rebuilt from
+synthesis after an RTL change that tells the crossing of the other domain's reset from its pin, which
+closed the two reset runs that failed in the third pass (runs/reset-crossing.rst). These results
+come from separate make targets on one build folder, not from a single `make signoff` on an empty
+one. The ECO revision (luma adaptation steps) is laid out on the routed base coder with 35 added
+cells and no moved cell, and rfc_coder_eco ends in SIGNOFF PASS with its frozen layers unchanged
+(runs/eco-layout.rst, run 8). rfc_top_eco ends in SIGNOFF OPEN on two 'tool:' rows: its database
+is the base top's, which the command refuses to compare with itself in its frozen check, and it
+therefore measures no added or moved cells for the eco_cells goal. make's check that the ECO
+coder's abstract and the top's synthesis equal the base's stands in for both. Two bench runs reach
+less than review finding R6 and the reset sweep ask for, and stay listed in signoff/pending. Timing
+on paths through the SRAM macros rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +87.7 ps (sign-off) | runs/third-pass.rst |
-| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/third-pass.rst |
-| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +4.8 ps at FF (sign-off) | runs/third-pass.rst |
-| flat timing between levels | met | whole design setup +36.7 ps at SS, hold +1.7 ps at FF | runs/third-pass.rst (make flat-timing) |
-| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/third-pass.rst |
-| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/third-pass.rst |
+| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +78.9 ps (sign-off) | runs/third-pass.rst, runs/reset-crossing.rst |
+| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/reset-crossing.rst |
+| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +5.1 ps at FF (sign-off) | runs/third-pass.rst, runs/reset-crossing.rst |
+| flat timing between levels | met | whole design setup +36.7 ps at SS, hold +1.8 ps at FF | runs/reset-crossing.rst (make flat-timing) |
+| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/reset-crossing.rst |
+| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/reset-crossing.rst |
 | throughput | 192 cycles a tile | 192 (bench_tile_cycles) | bench run workload |
-| cells | about 112,000 placed | 132,532 placed and routed (over; the specification's size section gives what makes them) | scripts/cell_census.tcl, third pass |
-| hold buffers | about five for each macro input | 9,755 over the design (coder 1,723, front end 1,008, top 1,855), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst |
+| cells | about 112,000 placed | 131,948 placed and routed (over; the specification's size section gives what makes them) | scripts/cell_census.tcl, third pass and top rebuild |
+| hold buffers | about five for each macro input | 9,457 over the design (coder 1,723, front end 1,008, top 1,557), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst, runs/reset-crossing.rst |
 | clock skew in a partition | about 60 ps at SS | coder 45.8 ps, front end 64.6 ps (sign-off clock_skew) | runs/third-pass.rst |
 | SRAM macros | 28 | 28 | |
 | starting utilization | coder 50%, front end 53% | 50.1%, 53.3% | scripts/check_floorplan.tcl |
 | channels between partitions | at most 12 um | 10.01 and 9.92 um | scripts/check_floorplan.tcl |
 | top aspect | about 1.6:1 | 1.64:1 | scripts/check_floorplan.tcl |
 | SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt |
-| idle power | at most 15% of full load | 8.8% over the four coders, the front end and the top's own cells (load 31.7 mW, idle 2.8 mW) | scripts/idle_power.py |
-| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/third-pass.rst |
-| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 38.4 ps (sign-off) | runs/third-pass.rst |
-| ECO cells added and moved | at most 400 in the coder | 35 added, 0 moved | runs/eco-layout.rst |
+| idle power | at most 15% of full load | 8.9% over the four coders, the front end and the top's own cells (load 31.7 mW, idle 2.8 mW) | scripts/idle_power.py, runs/reset-crossing.rst |
+| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/third-pass.rst, runs/reset-crossing.rst |
+| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 54.9 ps (sign-off) | runs/third-pass.rst, runs/reset-crossing.rst |
+| ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco) | runs/eco-layout.rst |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message, and CI checks coverage.
+a review or a failing test, given in its commit message, and CI checks coverage. One change came
+after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs.
 
 ## Using it
 
