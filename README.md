@@ -55,11 +55,12 @@ after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs.
 Release 1.0 is commit c172388. `signoff run --release` ended in SIGNOFF PASS at rfc_top (30 checks,
 the record check comparing with runs/signoff.csv), at rfc_coder_eco (30 checks) and at rfc_coder and
 rfc_frontend (29 checks each, on the third pass's layouts). rfc_top_eco cannot pass a release run
-while its two 'tool:' rows stay open (its release run gives the frozen check as an error), so the
-release goes on from the ECO top's database as built, with make's abstract and synthesis equality
-check standing in for those two items. On a fresh clone with an empty HOME, `.ci/run` (the test
-command `make ci`) passed in 17 minutes. The longer commands (`make views-LEVEL`, `make signoff`,
-`make handoff`) were not run on that clone.
+while its two 'tool:' rows stay open (its release run ended in SIGNOFF FAIL on exactly the frozen
+and goals checks of those rows, with 29 checks passed), so the release goes on from the ECO top's
+database as built, with make's abstract and synthesis equality check standing in for those two
+items. On a fresh clone with an empty HOME, `.ci/run` (the test command `make ci`) passed in 17
+minutes. The longer commands (`make views-LEVEL`, `make signoff`, `make handoff`) were not run on
+that clone.
 
 ## Using it
 
