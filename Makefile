@@ -8,6 +8,12 @@ BUILD ?= $(if $(LANES),build/lanes$(LANES),build)
 BLOCK_BUILD ?= $(BUILD)
 RTL ?= rtl
 THREADS ?= 4
+# A layout repeats exactly only at a fixed thread count, so each level's
+# stages run at their own pinned count; THREADS serves the rest.
+THREADS_rfc_coder ?= 7
+THREADS_rfc_frontend ?= 7
+THREADS_rfc_top ?= 10
+level_threads = $(or $(THREADS_$1),$(THREADS))
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 YOSYS ?= yosys
@@ -86,7 +92,7 @@ define run_stage
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "$* $1"
 	@start=$$(date +%s); \
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* $2 > $(BUILD)/$*/logs/$1.log 2>&1 || \
+	THREADS=$(call level_threads,$*) LEVEL=$* BUILD_DIR=$(BUILD)/$* $2 > $(BUILD)/$*/logs/$1.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/$*/logs/$1.log; echo "$* $1 failed, see $(BUILD)/$*/logs/$1.log"; exit 1; }; \
 	echo "$1 $$(($$(date +%s) - start)) s" > $(BUILD)/$*/logs/$1.time
 endef
@@ -190,7 +196,7 @@ place: $(addprefix place-,$(LEVELS))
 # CI: the main partition through global placement, from a clean folder
 ci-flow:
 	rm -rf $(BUILD)/rfc_coder
-	$(MAKE) THREADS=4 gpl-rfc_coder
+	$(MAKE) THREADS_rfc_coder=4 gpl-rfc_coder
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -80,9 +80,10 @@ $(ECO_TOP)/reports/final.png: flow/image_final.tcl $(ECO_TOP)/6_final.gds
 
 # As for the base top, the stamps read content that the prerequisites
 # build, so these targets build them first and then make the ECO top in a
-# make of its own.
+# make of its own. They follow views-rfc_top, the one target that makes the
+# base top, so that a parallel make never runs two makes of it at once.
 ifeq ($(ECO_TOP_PASS),)
-final-rfc_top_eco views-rfc_top_eco: final-rfc_top views-rfc_coder_eco
+final-rfc_top_eco views-rfc_top_eco: views-rfc_top views-rfc_coder_eco
 	$(MAKE) ECO_TOP_PASS=1 $@
 else
 final-rfc_top_eco: $(ECO_TOP)/6_final.gds

@@ -21,6 +21,7 @@ $(eval $(call handoff_level,eco,rfc_top,rfc_top_eco))
 handoff-base: $(addprefix handoff-base-,$(LEVELS))
 handoff-eco: $(addprefix handoff-eco-,$(LEVELS))
 
-# The ECO's stages start from the base revision's databases, so the two
-# revisions are never built by two makes at once.
-.NOTPARALLEL: handoff handoff-eco
+# The ECO's stages start from the base revision's databases, which their
+# prerequisites build first (the ECO coder's from the base coder's layout,
+# the ECO top's from views-rfc_top), so both revisions build in one
+# parallel make.

@@ -7,25 +7,49 @@ OWN_CHECKS ?= flat-timing scan-flush four-state check-slvt check-idle-power chec
 .PHONY: signoff handoff flat-timing flat-timing-fault check-final-floorplan review-runs $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 # Every level of both revisions from a clean build to GDS, signoff's whole
-# run of each (the partitions first, since a top's levels check reads their
-# runs) and the project's own scripts; every part runs, and a failure fails
-# the target.
+# run of each and the project's own scripts. Every part runs and a failure
+# fails the target: within it, a level's run or a script that fails is
+# written to signoff.failed and the rest go on. In a parallel make a level's
+# run starts once its views are built, a top's after its partitions' runs
+# (its levels check reads them), and the scripts that read layouts once
+# both revisions are built.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff:
-	$(MAKE) handoff
+	mkdir -p $(BUILD)
+	rm -f $(SIGNOFF_FAILED)
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) signoff-$$level || status=1; \
-	done; \
-	for check in $(OWN_CHECKS) review-runs; do \
-	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
-	done; \
+	$(MAKE) -k SIGNOFF_ALL=1 signoff-all || status=1; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); status=1; fi; \
 	exit $$status
 
 # every level's hand-off folder in both revisions (mk/handoff.mk)
 handoff: handoff-base handoff-eco
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* \
+	  $(if $(SIGNOFF_ALL),|| echo signoff-$* >> $(SIGNOFF_FAILED))
+
+ifneq ($(SIGNOFF_ALL),)
+.PHONY: signoff-all $(addprefix own-,$(OWN_CHECKS) review-runs)
+signoff-all: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix own-,$(OWN_CHECKS) review-runs)
+signoff-rfc_coder: handoff-base-rfc_coder
+signoff-rfc_frontend: handoff-base-rfc_frontend
+signoff-rfc_top: handoff-base-rfc_top signoff-rfc_coder signoff-rfc_frontend
+signoff-rfc_coder_eco: handoff-eco-rfc_coder
+signoff-rfc_top_eco: handoff-eco-rfc_top signoff-rfc_coder_eco signoff-rfc_frontend
+$(addprefix own-,$(OWN_CHECKS) review-runs): own-%:
+	$(MAKE) $* || echo $* >> $(SIGNOFF_FAILED)
+# the reset runs simulate the RTL and start at once; the rest read layouts
+$(addprefix own-,$(filter-out reset-%,$(OWN_CHECKS)) review-runs): handoff
+endif
+
+# signoff's release bars on each level's built database, after make signoff
+# has recorded the figures that the release compares with
+.PHONY: release $(addprefix release-,$(SIGNOFF_LEVELS))
+release: $(addprefix release-,$(SIGNOFF_LEVELS))
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/release/$*
 
 # every level's final netlist and parasitics in one hierarchy, one corner and
 # mode a session
