@@ -4,7 +4,8 @@ RESET_DIR ?= $(BUILD)/reset_runs
 JITTER_RUNS ?= reset_core reset_fab reset_both reset_sweep reset_transfer
 JITTER_SEEDS ?= 1 2 3 4
 
-.PHONY: reset-jitter reset-jitter-fault reset-chain reset-chain-fault reset-overlap reset-overlap-fault
+.PHONY: reset-jitter reset-jitter-fault reset-chain reset-chain-fault reset-stall reset-stall-fault reset-overlap \
+  reset-overlap-fault
 
 # the reset runs on the synchronizer model in which each bit may take one clock more
 reset-jitter:
@@ -39,6 +40,36 @@ reset-chain-fault:
 	if RTL=$(RESET_DIR)/abort_every_reset/rtl scripts/reset_runs.sh $(RESET_DIR)/abort_every_reset/runs reset_chain 1; then \
 	  echo "the chain check passed the fault abort_every_reset"; exit 1; \
 	fi
+
+# A second reset of clk_core alone falls while the sink holds the abort beat
+# of the first, and the sink raises m_axis_tready at each clk_fab edge from 2
+# before that fall to 48 after it, one run an edge.
+STALL_OFFSETS ?= $(shell seq -2 48)
+STALL_SEEDS ?= 1 2
+
+reset-stall:
+	JOBS=2 RTL=$(RTL) scripts/reset_runs.sh $(RESET_DIR)/stall "$(addprefix reset_stall+stall=,$(STALL_OFFSETS))" "$(STALL_SEEDS)"
+
+# A fault must fail every offset that the committed RTL passes, with the
+# message given: abort_open_only_while_owed on a second abort beat for a reset
+# that the presented one covers, and abort_withdrawn_at_core_reset on the
+# stream rule that holds a presented beat until it is taken.
+STALL_FAULT_OFFSETS ?= $(shell seq 2 48)
+
+define stall_fault
+	rm -rf $(RESET_DIR)/$(1)
+	mkdir -p $(RESET_DIR)/$(1)
+	cp -r $(RTL) $(RESET_DIR)/$(1)/rtl
+	patch -d $(RESET_DIR)/$(1) -p1 < tests/faults/$(1).patch
+	JOBS=2 RTL=$(RESET_DIR)/$(1)/rtl scripts/reset_runs.sh $(RESET_DIR)/$(1)/runs "$(addprefix reset_stall+stall=,$(STALL_FAULT_OFFSETS))" 1 \
+	  | tee $(RESET_DIR)/$(1)/summary.txt || true
+	test "$$(grep ': FAIL, exit' $(RESET_DIR)/$(1)/summary.txt | grep -c -E '$(2)')" -eq $(words $(STALL_FAULT_OFFSETS)) \
+	  || { echo "the stall check did not fail the fault $(1) at every offset"; exit 1; }
+endef
+
+reset-stall-fault:
+	$(call stall_fault,abort_open_only_while_owed,abort beat beyond the 1 owed)
+	$(call stall_fault,abort_withdrawn_at_core_reset,m_axis_ beat withdrawn or changed before m_axis_tready)
 
 # A reset of clk_fab that falls at each clk_core edge from 8 before to 12
 # after the first one that sees rst_core_n high, one run an edge.

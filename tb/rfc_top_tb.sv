@@ -37,6 +37,7 @@ module rfc_top_tb;
   localparam logic [7:0] OP_END = 8'h0F;
   localparam logic [7:0] OP_CHAIN = 8'h10;
   localparam logic [7:0] OP_OVERLAP = 8'h11;
+  localparam logic [7:0] OP_STALL = 8'h12;
 
   localparam int WHOLE = 32'h00FF_FFFF;
 
@@ -57,6 +58,10 @@ module rfc_top_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD_LOW = 2;
+
+  localparam int STALL_IDLE = 0;
+  localparam int STALL_WATCH = 1;
+  localparam int STALL_COUNT = 2;
 
   typedef enum int {
     CHECK_NORMAL,
@@ -230,6 +235,17 @@ module rfc_top_tb;
   int     ready_seen = 0;
   int     hold_remaining = 0;
   int unsigned fab_random = 32'h9E37_79B9;
+
+  // stalled abort beat
+  int     stall_phase = STALL_IDLE;
+  bit     stall_hold = 1'b0;
+  bit     stall_fired = 1'b0;
+  int     stall_wait = 0;
+  int     stall_offset = 0;
+  int     stall_count = 0;
+  bit     stall_step = 1'b0;
+  int     stall_aborts_owed = 0;
+  int     stall_aborts_left = 0;
 
   // figures
   int     measure_index [3] = '{-1, -1, -1};
@@ -791,6 +807,75 @@ module rfc_top_tb;
     end
   endtask
 
+  // The sink holds m_axis_tready low from before a reset of clk_core alone,
+  // and a second one falls a set number of clk_fab cycles after the abort
+  // beat appears. The sink raises m_axis_tready at each clk_fab edge from a
+  // few before that fall to well after it, and the block is then checked on a
+  // segment fed after both. +stall=N runs the offset N alone.
+  task automatic stall(input int line);
+    logic [127:0] word;
+    int first_offset;
+    int last_offset;
+    int between_line;
+    int check_line;
+    int only;
+    word = control[line];
+    first_offset = -int'(word[119:96]);
+    last_offset = int'(word[95:72]);
+    stall_wait = int'(word[71:48]);
+    between_line = line + 1;
+    check_line = line + 3;
+    if ($value$plusargs("stall=%d", only)) begin
+      if (only < first_offset || only > last_offset) begin
+        fail($sformatf("stall %0d is outside %0d to %0d", only, first_offset, last_offset));
+      end
+      first_offset = only;
+      last_offset = only;
+    end
+    $display("stall: m_axis_tready raised at every clk_fab edge from %0d to %0d after the fall of a second reset of clk_core, %0d clk_fab cycles after the abort beat appears, with %0d input beats between",
+             first_offset, last_offset, stall_wait, segment_input_count(between_line));
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      stall_offset = offset;
+      stall_aborts_owed = offset < 0 ? 2 : 1;
+      stall_aborts_left = stall_aborts_owed;
+      stall_step = 1'b1;
+      stall_fired = 1'b0;
+      stall_hold = 1'b1;
+      stall_phase = STALL_WATCH;
+      arm(RESET_CORE, TRIGGER_NOW, 0, 0, 0);
+      while (arm_active || fire_request || reset_busy) begin
+        core_step();
+      end
+      abandon = 1'b0;
+
+      // Inputs fed between the resets reach the output only if the abort
+      // beat is taken ahead of the second reset, and are lost otherwise.
+      if (offset < 0) begin
+        begin_segment(between_line);
+      end else begin
+        feed_pointer = int'(control[between_line][119:96]);
+        withdraw = 1'b1;
+      end
+      feed_limit = feed_pointer + segment_input_count(between_line);
+      while (!stall_fired || fire_request || reset_busy) begin
+        core_step();
+      end
+      abandon = 1'b0;
+      if (feed_pointer < feed_limit) begin
+        fail($sformatf("stall %0d: %0d of the input beats between the resets were not taken before the second one",
+                       offset, feed_limit - feed_pointer));
+      end
+
+      run_segment(check_line);
+      if (abandon) begin
+        fail("a reset came during the checking segment of a stall");
+      end
+      stall_step = 1'b0;
+      sweeps_done++;
+    end
+  endtask
+
   task automatic print_figures();
     if (measure_tiles > 0) begin
       longint first_window;
@@ -924,6 +1009,10 @@ module rfc_top_tb;
           overlap(line);
           line += 3;
         end
+        OP_STALL: begin
+          stall(line);
+          line += 5;
+        end
         OP_TEST_MODE: begin
           test_mode <= #(DRIVE_DELAY) word[96];
           line++;
@@ -941,7 +1030,7 @@ module rfc_top_tb;
         abandon = 1'b0;
         while (control[line][127:120] != OP_SEGMENT && control[line][127:120] != OP_SWEEP &&
                control[line][127:120] != OP_CHAIN && control[line][127:120] != OP_OVERLAP &&
-               control[line][127:120] != OP_END) begin
+               control[line][127:120] != OP_STALL && control[line][127:120] != OP_END) begin
           line++;
         end
       end
@@ -952,7 +1041,8 @@ module rfc_top_tb;
 
   task automatic switch_segment();
     if (pending_serial == check_serial) begin
-      fail("an output beat came before the bench started the segment after a reset");
+      fail($sformatf("an output beat came before the bench started the segment after a reset: %s",
+                     beat_text({1'b0, tuser_seen, tlast_seen, tdata_seen})));
     end
     check_serial = pending_serial;
     check_output_start = pending_output_start;
@@ -1030,6 +1120,12 @@ module rfc_top_tb;
     received_total++;
     last_output_cycle = core_cycle;
     quiet_cycles = 0;
+    if (stall_step && beat[130:129] == 2'd3) begin
+      if (stall_aborts_left == 0) begin
+        fail($sformatf("stall %0d: abort beat beyond the %0d owed for two resets of clk_core alone", stall_offset, stall_aborts_owed));
+      end
+      stall_aborts_left--;
+    end
     if (overlap_watch && beat[130:129] == 2'd3) begin
       fail($sformatf("abort beat after resets of clk_core and clk_fab that overlap: %s", beat_text(beat)));
     end
@@ -1205,6 +1301,30 @@ module rfc_top_tb;
       end
     end
 
+    // The second reset falls 0.1 ns after the edge that fires it, and
+    // m_axis_tready rises as long after the edge that releases it, so the
+    // abort beat is taken before the fall only at a negative offset.
+    if (stall_phase == STALL_WATCH && fab_reset_seen && tvalid_seen && tuser_seen == 2'd3) begin
+      stall_phase = STALL_COUNT;
+      stall_count = 0;
+    end
+    if (stall_phase == STALL_COUNT) begin
+      if (stall_count == stall_wait) begin
+        if (stall_offset >= 0 && !(tvalid_seen && tuser_seen == 2'd3 && !tready_seen)) begin
+          fail($sformatf("stall %0d: the abort beat is not presented with m_axis_tready low at the second reset", stall_offset));
+        end
+        fire(RESET_CORE);
+        stall_fired = 1'b1;
+      end
+      if (stall_count == stall_wait + stall_offset) begin
+        stall_hold = 1'b0;
+      end
+      if (stall_count >= stall_wait && stall_count >= stall_wait + stall_offset) begin
+        stall_phase = STALL_IDLE;
+      end
+      stall_count++;
+    end
+
     // backpressure
     if (ready_seen != ready_serial) begin
       ready_seen = ready_serial;
@@ -1216,7 +1336,9 @@ module rfc_top_tb;
       fab_was_reset = 1'b0;
       hold_remaining = 0;
     end
-    if (hold_remaining > 0) begin
+    if (stall_hold) begin
+      m_axis_tready <= #(DRIVE_DELAY) 1'b0;
+    end else if (hold_remaining > 0) begin
       hold_remaining--;
       m_axis_tready <= #(DRIVE_DELAY) 1'b0;
     end else if (ready_mode == READY_RANDOM) begin

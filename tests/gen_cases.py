@@ -31,6 +31,7 @@ OP_LIMIT = 0x0E
 OP_END = 0x0F
 OP_CHAIN = 0x10
 OP_OVERLAP = 0x11
+OP_STALL = 0x12
 
 RESET_CORE = 1
 RESET_FAB = 2
@@ -251,6 +252,18 @@ class Case:
         self.session.segments.append(check)
         self.items.append(("overlap", (before, after, quiet), check, True))
 
+    def stall(self, before, after, wait, between_beats, check_beats):
+        lost = Session()
+        between = Segment(lost)
+        between.beats = list(between_beats)
+        lost.segments.append(between)
+        self.session = Session()
+        check = Segment(self.session)
+        check.beats = list(check_beats)
+        self.session.segments.append(check)
+        self.sessions.extend((lost, self.session))
+        self.items.append(("stall", (before, after, wait), between, check))
+
     def write(self):
         for session in self.sessions:
             session.finalize()
@@ -297,6 +310,13 @@ class Case:
                 operations.append((OP_CHAIN, kind, lead, stride, span, quiet))
                 segment_lines(check, fresh)
                 cycles += (segment_cycles(check) + span + 4 * quiet + 200) * (span // stride + 1)
+                previous_reset = False
+            elif item[0] == "stall":
+                (before, after, wait), between, check = item[1:]
+                operations.append((OP_STALL, before, after, wait, 0, 0))
+                segment_lines(between, True)
+                segment_lines(check, True)
+                cycles += (segment_cycles(check) + 4 * wait + after + 300) * (before + after + 1)
                 previous_reset = False
             elif item[0] == "overlap":
                 (before, after, quiet), check, fresh = item[1:]
@@ -1198,8 +1218,28 @@ def reset_overlap():
     return case
 
 
+def reset_stall():
+    case = Case("reset_stall", 25)
+    requests = [beat for _ in range(5) for beat in model.status_request()]
+
+    # The sink holds m_axis_tready low from before a reset of clk_core alone,
+    # and a second one falls while the abort beat waits. The sink raises
+    # m_axis_tready at each clk_fab edge from 2 before that fall to 48 after
+    # it. The second reset falls 2 clk_fab cycles after the abort beat
+    # appears, and then 40 cycles after it, when five records fed between the
+    # resets wait in the FIFO behind it. Each of those follows a packet of an
+    # unknown type and carries flag 5, so one that outlives the second reset
+    # cannot pass for a record of the new stream.
+    flagged = [beat for _ in range(5) for beat in [(1, 1, 7)] + model.status_request()]
+    segment = case.segment()
+    segment.send(requests)
+    case.stall(2, 48, 2, [], requests)
+    case.stall(2, 48, 40, flagged, requests)
+    return case
+
+
 RUNS = (workload, random_run, config, sizes, errors, contexts, carries, reset_core, reset_fab, reset_both, reset_sweep,
-        reset_transfer, reset_chain, reset_overlap)
+        reset_transfer, reset_chain, reset_overlap, reset_stall)
 
 
 def main():

@@ -21,7 +21,10 @@ cells and no moved cell, and rfc_coder_eco ends in SIGNOFF PASS with its frozen 
 is the base top's, which the command refuses to compare with itself in its frozen check, and it
 therefore measures no added or moved cells for the eco_cells goal. make's check that the ECO
 coder's abstract and the top's synthesis equal the base's stands in for both. Two bench runs reach
-less than review finding R6 and the reset sweep ask for, and stay listed in signoff/pending. Timing
+less than review finding R6 and the reset sweep ask for, and stay listed in signoff/pending. The
+reset run with a second reset of clk_core while the sink holds the abort beat (make reset-stall),
+which make signoff does not run, fails at two of its offsets and is listed there too (verification
+plan, section Reset stall). Timing
 on paths through the SRAM macros rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
