@@ -78,10 +78,16 @@ changes). `make views-rfc_coder_eco` lays out the ECO on the routed base coder, 
 views-rfc_top_eco` takes the base top over with the ECO coder. `make handoff` writes every level of
 both revisions into build/handoff/base and build/handoff/eco (database, GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the SDC of each mode, with a manifest). `make signoff` does all of that,
-runs `signoff` on the three base levels and both ECO levels, and then the project's own scripts
+runs `signoff` on the three base levels and both ECO levels, and runs the project's own scripts
 (flat timing, scan shift, four-state reset, SLVT share, idle power, the final floorplan check, the
-jitter and reset runs and the review runs); `make signoff SIGNOFF_FLAGS=--record` records the
-figures in runs/signoff.csv. It takes hours and runs outside CI. `make cases` and `make eco-cases`
+jitter, chain and overlap reset runs and the review runs). In a parallel make (`make -j3 signoff`)
+each level's sign-off starts once its views are built, a top's after its partitions' runs, and the
+scripts that read layouts once both revisions are built. A failed run or script is listed in
+build/signoff.failed and fails the target after the rest have run. `make signoff
+SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv, and `make release` then runs
+`signoff run --release` on every configuration. Each level's layout stages run at a pinned thread
+count (THREADS_rfc_coder and THREADS_rfc_frontend 7, THREADS_rfc_top 10), since a layout repeats
+exactly only at a fixed count. It takes hours and runs outside CI. `make cases` and `make eco-cases`
 regenerate the bench's vectors from the model. doc/integration.rst is for the SoC's integration.
 
 The project needs the machine's `signoff` command (its sign-off), Yosys with read_slang, OpenROAD
