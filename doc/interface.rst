@@ -1194,10 +1194,12 @@ After every reset of clk_core alone the output side sends exactly one abort beat
 after completing a beat that it was already presenting, whether or not a packet was open. It comes
 ahead of every word that the clk_core side writes after the reset. A further reset of clk_core alone
 whose rst_core_n falls before the clk_fab edge at which the abort beat is taken is covered by the
-same abort. A reset of clk_fab that begins before the abort has been taken may lose it, like any
-word before a resume record. The abort tells the sink to discard the unfinished frame. The next
-frame starts at tile 0, with the reset configuration, so every tile is raw until a CDF packet has
-been loaded.
+same abort. The output side takes no FIFO word at the edge at which the abort beat is taken or at
+the next one, so m_axis_tvalid is low for at least two clk_fab cycles after the abort beat, and a
+covered reset has stopped the reads before they resume. A reset of clk_fab that begins before the
+abort has been taken may lose it, like any word before a resume record. The abort tells the sink to
+discard the unfinished frame. The next frame starts at tile 0, with the reset configuration, so
+every tile is raw until a CDF packet has been loaded.
 
 Shared resources
 ----------------

@@ -173,8 +173,11 @@ module rfc_top_crossing (
     .data_out ({write_gray_seen, core_down_seen, core_held_seen})
   );
 
+  // A reset that the abort beat covers stops reads only two edges after its
+  // synchronizer sees it, so reads stay off up to the edge after the one that
+  // takes the beat.
   assign fab_active = fab_run && !fab_reset;
-  assign read_valid = fab_active && (write_gray_seen != read_gray);
+  assign read_valid = fab_active && !abort_open_last && (write_gray_seen != read_gray);
   assign read_data = entry_data[read_binary[3:0]];
   assign abort_valid = fab_active && abort_owed;
 

@@ -23,9 +23,10 @@ therefore measures no added or moved cells for the eco_cells goal. make's check 
 coder's abstract and the top's synthesis equal the base's stands in for both. Two bench runs reach
 less than review finding R6 and the reset sweep ask for, and stay listed in signoff/pending. The
 reset run with a second reset of clk_core while the sink holds the abort beat (make reset-stall),
-which make signoff does not run, fails at two of its offsets and is listed there too (verification
-plan, section Reset stall). Timing
-on paths through the SRAM macros rests on their typical-only views and is an estimate.
+which make signoff does not run, passes since the top's RTL takes no FIFO word at the clk_fab edge
+that takes an abort beat or at the next, and the top has not been rebuilt from that RTL
+(verification plan, section Reset stall). Timing on paths through the SRAM macros rests on their
+typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
