@@ -365,8 +365,10 @@ domain's reset within a cycle. Two resets overlap when rst_fab_n is low at the f
 that sees rst_core_n high, and a second reset of clk_core alone is covered by the first one's abort
 beat when rst_core_n falls before the clk_fab edge that takes that beat. ``make reset-chain`` and
 ``make reset-overlap`` run both boundaries in steps of one clk_core cycle, with m_axis_tready high,
-and pass (verification plan, sections Reset chain and Reset overlap). Starts between those steps,
-and a second reset while the sink holds m_axis_tready low, were not run. A pin that changes within
+and pass (verification plan, sections Reset chain and Reset overlap). ``make reset-stall`` runs a
+second reset of clk_core alone while the sink holds the abort beat, at every clk_fab edge from two
+before to 48 after the fall of rst_core_n, and passes on the RTL with the read hold after an abort
+beat (verification plan, section Reset stall). Starts between those steps were not run. A pin that changes within
 a flop's setup window of the deciding edge can be taken either way.
 
 Modes and scan
