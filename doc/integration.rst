@@ -10,8 +10,8 @@ specification, and the sizes and budgets are derived in the specification.
 
 The base revision is signed off: the sign-off runs of rfc_coder, rfc_frontend and rfc_top pass.
 The partitions' figures below are those of the third pass (run record Third pass), and the top's
-those of its rebuild with the reset crossing (run record Top rebuild with the reset crossing), on
-the same outline, pins and grid. They are read from those runs' views, sign-off runs and reports,
+those of its rebuild with the read hold after an abort beat (run record Top rebuild with the read
+hold after an abort beat), on the same outline, pins and grid. They are read from those runs' views, sign-off runs and reports,
 unless a row names another run. Coordinates are given as rules, and the LEF of the delivered revision gives
 every pin's exact place.
 
@@ -251,17 +251,17 @@ with the block's port registers. The port budgets count from the mean arrival be
      - TT
      - FF
    * - clk_core
-     - 871.6 ps
-     - 611.9 ps
-     - 461.4 ps
+     - 851.2 ps
+     - 597.6 ps
+     - 450.7 ps
    * - clk_fab
-     - 265.5 ps
-     - 198.0 ps
-     - 159.1 ps
+     - 257.4 ps
+     - 191.1 ps
+     - 152.8 ps
 
 These are the top's sign-off clock figures (port-register skew check, functional mode). The
 Liberty views also give the insertion delay as min_clock_tree_path and max_clock_tree_path arcs.
-For clk_core at SS the view gives 708.7 ps as the minimum and 400.8 ps as the maximum of a rising
+For clk_core at SS the view gives 708.8 ps as the minimum and 482.6 ps as the maximum of a rising
 edge, so its maximum lies below its minimum, and the mean arrival above is the figure to use.
 
 Port timing
@@ -326,11 +326,11 @@ arc. They have no combinational arc from port to port. Every port of rfc_top is 
 from a register of the top or of a partition, and the top holds no SRAM of its own.
 
 The top's sign-off meets setup, hold and recovery in both modes at SS, TT and FF, the ports' paths
-included. Its worst setup is +78.9 ps at SS, its worst hold +5.1 ps at FF on a scan path inside the
-crossing FIFO (u_crossing.gen_entry[13].word[52] to word[4]), and its worst output hold +57.8 ps at
-FF, at m_axis_tdata[30]. The port registers' clock arrivals lie within 54.9 ps of the mean for
-clk_core (335 registers, at SS) and 8.8 ps for clk_fab (142 registers, at SS), where the functional
-mode allows 62.5 ps and 83.35 ps.
+included. Its worst setup is +115.7 ps at SS, its worst hold +5.6 ps at FF from scan_in[21] into the port
+register u_merge.gen_receive[1].u_receive.write_index[1], and its worst output hold +59.3 ps at FF,
+at m_axis_tdata[99]. The port registers' clock arrivals lie within 42.3 ps of the mean for clk_core
+(335 registers, at SS) and 23.8 ps for clk_fab (143 registers, at SS), where the functional mode
+allows 62.5 ps and 83.35 ps.
 
 Resets
 ------
@@ -516,9 +516,9 @@ the base front end, which the ECO leaves unchanged.
 ``make handoff-base``, ``make handoff-eco`` and ``make handoff-REVISION-LEVEL`` build a part.
 rfc_top's GDS already holds the partitions' layouts, and the partitions' folders serve timing
 across the hierarchy, with every level's netlist and SPEF as ``make flat-timing`` reads them. The
-ECO revision is built after the base one and never beside it, because its stages start from the
-base databases. Both revisions' hand-off folders were made from the partitions of the third pass,
-the top of its rebuild with the reset crossing and the ECO coder of its run 8.
+ECO revision's stages start from the base databases, so make builds each ECO level after the base
+level that it starts from. Both revisions' hand-off folders were made from the partitions of the third pass,
+the top of its rebuild with the read hold after an abort beat and the ECO coder of its run 8.
 
 .. list-table::
    :header-rows: 1

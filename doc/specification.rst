@@ -29,7 +29,7 @@ places them as macros beside its own logic.
    * - top
      - rfc_top
      - 1
-     - 24,478 of its own
+     - 24,645 of its own
      - the five partitions
    * - coder
      - rfc_coder
@@ -43,10 +43,11 @@ places them as macros beside its own logic.
      - 25,414 at 4 lanes
      - R0 to R3 (fakeregfile_128x64, u_r0 to u_r3)
 
-The whole design is 4 x 20,514 + 25,414 + 24,478 = 131,948 placed cells and 4 x 6 + 4 = 28
+The whole design is 4 x 20,514 + 25,414 + 24,645 = 132,115 placed cells and 4 x 6 + 4 = 28
 macros. Every macro sits behind a wrapper whose macro instance is u_macro. The counts are those of
-the routed databases of the third pass for the partitions and of the top's rebuild with the reset
-crossing (run records, sections Third pass and Top rebuild with the reset crossing), with taps,
+the routed databases of the third pass for the partitions and of the top's rebuild with the read
+hold after an abort beat (run records Third pass and Top rebuild with the read hold after an abort
+beat), with taps,
 filler and decap left out and hold buffers, clock tree and repair buffers included. The first plan gave
 4 x 21,000 + 18,000 + 10,000 = 112,000. The coder came out near its plan. The front end and the
 top are larger than planned, and most of their registers are buffers and FIFOs: the front end's
@@ -81,19 +82,19 @@ The cells of each level by kind, from scripts/cell_census.tcl on the same routed
    * - logic from synthesis
      - 14,046
      - 17,134
-     - 12,482
+     - 12,635
    * - clock tree buffers
      - 384
      - 802
-     - 1,475
+     - 1,484
    * - hold buffers
      - 1,723
      - 1,008
-     - 1,557
+     - 1,567
    * - other repair buffers
      - 1,776
      - 1,169
-     - 1,429
+     - 1,424
    * - spares and tie cells
      - 74
      - 1
@@ -101,7 +102,7 @@ The cells of each level by kind, from scripts/cell_census.tcl on the same routed
    * - total
      - 20,514
      - 25,414
-     - 24,478
+     - 24,645
 
 The registers are what set each level's size:
 

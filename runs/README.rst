@@ -234,6 +234,28 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 20,549
      - 2,583
      - 
+   * - 123074c, empty-folder build
+     - rfc_top
+     - final and GDS (SIGNOFF PASS)
+     - +76.3
+     - 0
+     - +4.6
+     - 0
+     - 0 router, 0 KLayout
+     - 24,478
+     - 4,421
+     - 77.7% (partitions count as macros)
+   * - 31d5d30, top rebuild with the read hold
+     - rfc_top
+     - final and GDS (SIGNOFF PASS)
+     - +115.7
+     - 0
+     - +5.6
+     - 0
+     - 0 router, 0 KLayout
+     - 24,645
+     - 4,433
+     - 77.7% (partitions count as macros)
 
 Records:
 
@@ -265,5 +287,10 @@ Records:
 - ECO function (eco-function.rst) gives the ECO revision's patch and synthesis, its vectors, the
   bench, mutation and coverage runs of both ECO configurations, and each revision's vectors on the
   other revision.
+- Build and sign-off from an empty folder (clean-build.rst) gives make signoff on a fresh clone of
+  commit 123074c, which repeats the third pass's partitions byte for byte, with its sign-off runs,
+  own scripts and release runs.
+- Top rebuild with the read hold after an abort beat (reset-stall.rst) gives the reset_stall run's
+  failure, the one-line RTL change that closes it, the top's rebuild and its sign-off runs.
 
 The layout pictures of the placed levels are in images/.

@@ -60,19 +60,19 @@ rfc_top,bench_idle_start_ns,14678.5
 rfc_top,bench_load_end_ns,9784.38
 rfc_top,bench_load_start_ns,4024.38
 rfc_top,bench_tile_cycles,192
-rfc_top,cell_area_um2,4420.87
+rfc_top,cell_area_um2,4432.89
 rfc_top,core_area_um2,72195.1
 rfc_top,die_area_um2,73407.8
 rfc_top,excepted_endpoints,634
 rfc_top,exceptions,12
-rfc_top,hold_slack_ns,0.005111
+rfc_top,hold_slack_ns,0.005628
 rfc_top,max_delays_ns,1.25
 rfc_top,period_ns,1.25
-rfc_top,power_mw,191.866
-rfc_top,setup_slack_ns,0.078902
-rfc_top,synth_cells,21132
+rfc_top,power_mw,191.851
+rfc_top,setup_slack_ns,0.115739
+rfc_top,synth_cells,21260
 rfc_top,timed_endpoints,31050
-rfc_top,wire_length_um,237239
+rfc_top,wire_length_um,237255
 rfc_top_eco,bench_cycles,13221
 rfc_top_eco,bench_idle_end_ns,16178.5
 rfc_top_eco,bench_idle_start_ns,14678.5
