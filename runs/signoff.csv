@@ -79,16 +79,16 @@ rfc_top_eco,bench_idle_start_ns,14678.5
 rfc_top_eco,bench_load_end_ns,9784.38
 rfc_top_eco,bench_load_start_ns,4024.38
 rfc_top_eco,bench_tile_cycles,192
-rfc_top_eco,cell_area_um2,4420.87
+rfc_top_eco,cell_area_um2,4432.89
 rfc_top_eco,core_area_um2,72195.1
 rfc_top_eco,die_area_um2,73407.8
 rfc_top_eco,excepted_endpoints,634
 rfc_top_eco,exceptions,12
-rfc_top_eco,hold_slack_ns,0.005111
+rfc_top_eco,hold_slack_ns,0.005628
 rfc_top_eco,max_delays_ns,1.25
 rfc_top_eco,period_ns,1.25
-rfc_top_eco,power_mw,191.925
-rfc_top_eco,setup_slack_ns,0.078902
-rfc_top_eco,synth_cells,21132
+rfc_top_eco,power_mw,191.91
+rfc_top_eco,setup_slack_ns,0.115739
+rfc_top_eco,synth_cells,21260
 rfc_top_eco,timed_endpoints,31050
-rfc_top_eco,wire_length_um,237239
+rfc_top_eco,wire_length_um,237255
