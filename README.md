@@ -68,7 +68,9 @@ in SIGNOFF PASS at rfc_coder (29 checks), rfc_frontend (29 checks) and rfc_coder
 On the current commit's build, after its recorded make signoff, the same release runs ended in
 SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco. The release runs of rfc_top and
 rfc_top_eco were not run on the current commit, so the current commit is not a release.
-On a fresh clone with an empty HOME, `make -j3 signoff` passed on commit 123074c.
+On a fresh clone with an empty HOME, `make -j3 signoff` passed on commit 123074c, and `.ci/run`
+(the test command `make ci`) passed in 18 minutes on commit 93f850c, after which only documents
+and run records changed.
 
 ## Using it
 
