@@ -4,8 +4,8 @@ RESET_DIR ?= $(BUILD)/reset_runs
 JITTER_RUNS ?= reset_core reset_fab reset_both reset_sweep reset_transfer
 JITTER_SEEDS ?= 1 2 3 4
 
-.PHONY: reset-jitter reset-jitter-fault reset-chain reset-chain-fault reset-stall reset-stall-fault reset-overlap \
-  reset-overlap-fault
+.PHONY: reset-jitter reset-jitter-fault reset-chain reset-chain-fault reset-stall reset-stall-fault reset-stall-fab \
+  reset-stall-fab-fault reset-overlap reset-overlap-fault
 
 # the reset runs on the synchronizer model in which each bit may take one clock more
 reset-jitter:
@@ -70,6 +70,33 @@ endef
 reset-stall-fault:
 	$(call stall_fault,abort_open_only_while_owed,abort beat beyond the 1 owed)
 	$(call stall_fault,abort_withdrawn_at_core_reset,m_axis_ beat withdrawn or changed before m_axis_tready)
+
+# A reset of clk_fab alone falls while the sink holds the abort beat of a
+# reset of clk_core alone, at each clk_fab edge from 0 to 40 after the beat
+# appears, one run an edge.
+STALL_FAB_OFFSETS ?= $(shell seq 0 40)
+STALL_FAB_SEEDS ?= 1 2 3 4
+
+reset-stall-fab:
+	JOBS=2 RTL=$(RTL) scripts/reset_runs.sh $(RESET_DIR)/stall_fab "$(addprefix reset_stall_fab+stall=,$(STALL_FAB_OFFSETS))" "$(STALL_FAB_SEEDS)"
+
+# A fault must fail every offset with the message given: abort_kept_at_fab_reset
+# on the rule that keeps m_axis_tvalid low in reset, and resume_never_sent for
+# want of the resume record.
+define stall_fab_fault
+	rm -rf $(RESET_DIR)/stall_fab_$(1)
+	mkdir -p $(RESET_DIR)/stall_fab_$(1)
+	cp -r $(RTL) $(RESET_DIR)/stall_fab_$(1)/rtl
+	patch -d $(RESET_DIR)/stall_fab_$(1) -p1 < tests/faults/$(1).patch
+	JOBS=2 RTL=$(RESET_DIR)/stall_fab_$(1)/rtl scripts/reset_runs.sh $(RESET_DIR)/stall_fab_$(1)/runs \
+	  "$(addprefix reset_stall_fab+stall=,$(STALL_FAB_OFFSETS))" 1 | tee $(RESET_DIR)/stall_fab_$(1)/summary.txt || true
+	test "$$(grep ': FAIL, exit' $(RESET_DIR)/stall_fab_$(1)/summary.txt | grep -c '$(2)')" -eq $(words $(STALL_FAB_OFFSETS)) \
+	  || { echo "the stall check did not fail the fault $(1) at every offset"; exit 1; }
+endef
+
+reset-stall-fab-fault:
+	$(call stall_fab_fault,abort_kept_at_fab_reset,m_axis_tvalid high while rst_fab_n is low)
+	$(call stall_fab_fault,resume_never_sent,still in state CHECK_RESUME)
 
 # A reset of clk_fab that falls at each clk_core edge from 8 before to 12
 # after the first one that sees rst_core_n high, one run an edge.

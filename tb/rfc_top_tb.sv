@@ -38,6 +38,7 @@ module rfc_top_tb;
   localparam logic [7:0] OP_CHAIN = 8'h10;
   localparam logic [7:0] OP_OVERLAP = 8'h11;
   localparam logic [7:0] OP_STALL = 8'h12;
+  localparam logic [7:0] OP_STALL_FAB = 8'h13;
 
   localparam int WHOLE = 32'h00FF_FFFF;
 
@@ -62,6 +63,7 @@ module rfc_top_tb;
   localparam int STALL_IDLE = 0;
   localparam int STALL_WATCH = 1;
   localparam int STALL_COUNT = 2;
+  localparam int STALL_RELEASE = 3;
 
   typedef enum int {
     CHECK_NORMAL,
@@ -238,6 +240,7 @@ module rfc_top_tb;
 
   // stalled abort beat
   int     stall_phase = STALL_IDLE;
+  int     stall_kind = RESET_CORE;
   bit     stall_hold = 1'b0;
   bit     stall_fired = 1'b0;
   int     stall_wait = 0;
@@ -836,6 +839,7 @@ module rfc_top_tb;
              first_offset, last_offset, stall_wait, segment_input_count(between_line));
 
     for (int offset = first_offset; offset <= last_offset; offset++) begin
+      stall_kind = RESET_CORE;
       stall_offset = offset;
       stall_aborts_owed = offset < 0 ? 2 : 1;
       stall_aborts_left = stall_aborts_owed;
@@ -866,6 +870,84 @@ module rfc_top_tb;
         fail($sformatf("stall %0d: %0d of the input beats between the resets were not taken before the second one",
                        offset, feed_limit - feed_pointer));
       end
+
+      run_segment(check_line);
+      if (abandon) begin
+        fail("a reset came during the checking segment of a stall");
+      end
+      stall_step = 1'b0;
+      sweeps_done++;
+    end
+  endtask
+
+  // The sink holds m_axis_tready low from before a reset of clk_core alone,
+  // and a reset of clk_fab alone falls at each clk_fab edge in a range after
+  // the abort beat appears, with the inputs of the segment between fed from
+  // the release of the first reset. The sink's hold ends with the reset of
+  // clk_fab, and the block is then checked on the rest of the stream.
+  // +stall=N runs the offset N alone.
+  task automatic stall_fab(input int line);
+    logic [127:0] word;
+    int last_offset;
+    int first_offset;
+    int quiet;
+    int between_line;
+    int check_line;
+    int only;
+    int waited;
+    int aborts_before;
+    word = control[line];
+    last_offset = int'(word[119:96]);
+    stall_wait = int'(word[95:72]);
+    quiet = int'(word[71:48]);
+    between_line = line + 1;
+    check_line = line + 3;
+    first_offset = 0;
+    if ($value$plusargs("stall=%d", only)) begin
+      if (only < first_offset || only > last_offset) begin
+        fail($sformatf("stall %0d is outside %0d to %0d", only, first_offset, last_offset));
+      end
+      first_offset = only;
+      last_offset = only;
+    end
+    $display("stall: rst_fab_n falls at every clk_fab edge from %0d to %0d after the abort beat appears and %0d cycles more, with %0d input beats between",
+             first_offset, last_offset, stall_wait, segment_input_count(between_line));
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      stall_kind = RESET_FAB;
+      stall_offset = offset;
+      stall_aborts_owed = 1;
+      stall_aborts_left = 1;
+      stall_step = 1'b1;
+      stall_fired = 1'b0;
+      stall_hold = 1'b1;
+      stall_phase = STALL_WATCH;
+      aborts_before = aborts_seen;
+      arm(RESET_CORE, TRIGGER_NOW, 0, 0, quiet);
+      while (arm_active || fire_request || reset_busy) begin
+        core_step();
+      end
+      abandon = 1'b0;
+
+      // A reset of clk_fab may lose any output of these inputs up to its
+      // resume record, but none of an input taken after its fall.
+      begin_segment(between_line);
+      feed_limit = feed_pointer + segment_input_count(between_line);
+      while (!stall_fired || fire_request || reset_busy) begin
+        core_step();
+      end
+      feed(WHOLE, between_line);
+      waited = 0;
+      while (check_state != CHECK_NORMAL) begin
+        if (waited > RESUME_WAIT) begin
+          fail($sformatf("stall %0d: the checker is still in state %s %0d clk_core cycles after the release of a reset of clk_fab alone",
+                         offset, check_state.name(), RESUME_WAIT));
+        end
+        waited++;
+        core_step();
+      end
+      $display("stall %0d: resume record for frame %0d tile %0d, %0d abort beats", offset, resume_frame, resume_tile, aborts_seen - aborts_before);
+      drain(WHOLE);
 
       run_segment(check_line);
       if (abandon) begin
@@ -1013,6 +1095,10 @@ module rfc_top_tb;
           stall(line);
           line += 5;
         end
+        OP_STALL_FAB: begin
+          stall_fab(line);
+          line += 5;
+        end
         OP_TEST_MODE: begin
           test_mode <= #(DRIVE_DELAY) word[96];
           line++;
@@ -1030,7 +1116,8 @@ module rfc_top_tb;
         abandon = 1'b0;
         while (control[line][127:120] != OP_SEGMENT && control[line][127:120] != OP_SWEEP &&
                control[line][127:120] != OP_CHAIN && control[line][127:120] != OP_OVERLAP &&
-               control[line][127:120] != OP_STALL && control[line][127:120] != OP_END) begin
+               control[line][127:120] != OP_STALL && control[line][127:120] != OP_STALL_FAB &&
+               control[line][127:120] != OP_END) begin
           line++;
         end
       end
@@ -1122,7 +1209,8 @@ module rfc_top_tb;
     quiet_cycles = 0;
     if (stall_step && beat[130:129] == 2'd3) begin
       if (stall_aborts_left == 0) begin
-        fail($sformatf("stall %0d: abort beat beyond the %0d owed for two resets of clk_core alone", stall_offset, stall_aborts_owed));
+        fail($sformatf("stall %0d: abort beat beyond the %0d owed for %s", stall_offset, stall_aborts_owed,
+                       stall_kind == RESET_FAB ? "a reset of clk_core alone and one of clk_fab" : "two resets of clk_core alone"));
       end
       stall_aborts_left--;
     end
@@ -1195,11 +1283,15 @@ module rfc_top_tb;
         int last;
 
         // After a reset of clk_core the old segment is lost whole, and an
-        // abort beat not yet taken may be lost as well.
+        // abort beat not yet taken may be lost as well. A segment begun since
+        // then is the one that the resume record continues.
         if (check_state == CHECK_ABORT || check_state == CHECK_SWITCH) begin
           abort_optional = check_state == CHECK_ABORT;
           check_pointer = check_output_count;
           check_state = CHECK_NORMAL;
+          if (pending_serial != check_serial) begin
+            switch_segment();
+          end
         end
         if (check_state != CHECK_NORMAL && check_state != CHECK_RESUME && check_state != CHECK_RESOLVE) begin
           fail($sformatf("reset of clk_fab while the checker is in state %s", check_state.name()));
@@ -1308,7 +1400,7 @@ module rfc_top_tb;
       stall_phase = STALL_COUNT;
       stall_count = 0;
     end
-    if (stall_phase == STALL_COUNT) begin
+    if (stall_phase == STALL_COUNT && stall_kind == RESET_CORE) begin
       if (stall_count == stall_wait) begin
         if (stall_offset >= 0 && !(tvalid_seen && tuser_seen == 2'd3 && !tready_seen)) begin
           fail($sformatf("stall %0d: the abort beat is not presented with m_axis_tready low at the second reset", stall_offset));
@@ -1323,6 +1415,24 @@ module rfc_top_tb;
         stall_phase = STALL_IDLE;
       end
       stall_count++;
+    end
+
+    // A reset of clk_fab falls instead, and the sink's hold ends at the first
+    // edge after its release.
+    if (stall_phase == STALL_COUNT && stall_kind == RESET_FAB) begin
+      if (stall_count == stall_wait + stall_offset) begin
+        if (!(tvalid_seen && tuser_seen == 2'd3 && !tready_seen)) begin
+          fail($sformatf("stall %0d: the abort beat is not presented with m_axis_tready low at the reset of clk_fab", stall_offset));
+        end
+        fire(RESET_FAB);
+        stall_fired = 1'b1;
+        stall_phase = STALL_RELEASE;
+      end
+      stall_count++;
+    end
+    if (stall_phase == STALL_RELEASE && !fire_request && !reset_busy) begin
+      stall_hold = 1'b0;
+      stall_phase = STALL_IDLE;
     end
 
     // backpressure

@@ -32,6 +32,7 @@ OP_END = 0x0F
 OP_CHAIN = 0x10
 OP_OVERLAP = 0x11
 OP_STALL = 0x12
+OP_STALL_FAB = 0x13
 
 RESET_CORE = 1
 RESET_FAB = 2
@@ -264,6 +265,17 @@ class Case:
         self.sessions.extend((lost, self.session))
         self.items.append(("stall", (before, after, wait), between, check))
 
+    def stall_fab(self, after, wait, quiet, between_beats, check_beats):
+        self.session = Session()
+        self.session.track_cause = True
+        between = Segment(self.session)
+        between.beats = list(between_beats)
+        check = Segment(self.session)
+        check.beats = list(check_beats)
+        self.session.segments.extend((between, check))
+        self.sessions.append(self.session)
+        self.items.append(("stall_fab", (after, wait, quiet), between, check))
+
     def write(self):
         for session in self.sessions:
             session.finalize()
@@ -317,6 +329,14 @@ class Case:
                 segment_lines(between, True)
                 segment_lines(check, True)
                 cycles += (segment_cycles(check) + 4 * wait + after + 300) * (before + after + 1)
+                previous_reset = False
+            elif item[0] == "stall_fab":
+                (after, wait, quiet), between, check = item[1:]
+                operations.append((OP_STALL_FAB, after, wait, quiet, 0, 0))
+                segment_lines(between, True)
+                segment_lines(check, False)
+                span = segment_cycles(between) + segment_cycles(check) + 2 * (wait + after) + 4 * quiet + 300
+                cycles += span * (after + 1)
                 previous_reset = False
             elif item[0] == "overlap":
                 (before, after, quiet), check, fresh = item[1:]
@@ -1238,8 +1258,42 @@ def reset_stall():
     return case
 
 
+def reset_stall_fab():
+    case = Case("reset_stall_fab", 26)
+    generator = case.random
+    requests = [beat for _ in range(5) for beat in model.status_request()]
+
+    # The sink holds m_axis_tready low from before a reset of clk_core alone,
+    # and a reset of clk_fab alone falls at each clk_fab edge from 0 to 40
+    # after the abort beat appears, or after 920 more. m_axis_tready then
+    # follows a seeded pattern. Each step ends with five records fed after
+    # both resets.
+    segment = case.segment()
+    segment.ready(READY_RANDOM, 50)
+    segment.send(requests)
+    case.stall_fab(40, 0, 300, [], requests)
+
+    # A CDF packet and a frame of four tiles fed from the release of the
+    # first reset. The reset of clk_fab falls 920 cycles later, just before
+    # the first payload word of tile 0 is written, so that the offsets cover
+    # tile 0 filling the FIFO behind the waiting beat.
+    tiles = [two_symbol_tile(generator), small_tile(generator, 2), noisy_tile(generator), small_tile(generator, 1)]
+    case.stall_fab(40, 920, 3000, model.cdf_packet(ROWS) + frame(tiles), requests)
+
+    # Four records fed from the release of the first reset, written behind
+    # the waiting abort beat while the reset falls. Each carries its own error
+    # flags (5, 1, 1 and 5, none), so that the first one after the resume
+    # record tells how many were lost.
+    unknown = [(1, 1, 7)]
+    malformed = [(1, 0, model.PACKET_GEOMETRY), (1, 1, 0)]
+    between = unknown + model.status_request() + malformed + model.status_request()
+    between += unknown + malformed + model.status_request() + model.status_request()
+    case.stall_fab(40, 0, 300, between, requests)
+    return case
+
+
 RUNS = (workload, random_run, config, sizes, errors, contexts, carries, reset_core, reset_fab, reset_both, reset_sweep,
-        reset_transfer, reset_chain, reset_overlap, reset_stall)
+        reset_transfer, reset_chain, reset_overlap, reset_stall, reset_stall_fab)
 
 
 def main():
