@@ -1160,7 +1160,8 @@ m_axis_tready in any cycle.
 The two resets overlap when rst_fab_n is low at the first clk_core edge that sees rst_core_n high.
 Each side learns of the other side's reset from a reset synchronizer of the other pin in its own
 clock, so the clk_fab side takes no FIFO word after the second clk_fab edge that follows the fall
-of rst_core_n.
+of rst_core_n, and the clk_core side forms none after the first clk_core edge that follows the fall
+of rst_fab_n.
 
 Crossing pointers
 ~~~~~~~~~~~~~~~~~
@@ -1184,8 +1185,9 @@ first. A resume record is sent after every reset of clk_fab alone, even one that
 empty.
 
 Everything that the sink had not received before the resume record may be lost, size and status
-records included. Size records still carry every tile's size, dropped tiles included, so the sink
-can place every tile that follows.
+records included. Whatever comes of a pixel or packet beat taken after rst_fab_n falls follows the
+resume record, because the clk_core side forms no FIFO word from it before then. Size records still
+carry every tile's size, dropped tiles included, so the sink can place every tile that follows.
 
 Reset of clk_core alone
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,6 +29,7 @@ module rfc_top_crossing (
   logic       core_held;
   logic       core_clear;
   logic       core_run;
+  logic       core_run_next;
   logic       core_peer_start;
   logic       write;
   logic [4:0] write_binary;
@@ -101,7 +102,7 @@ module rfc_top_crossing (
     .down             (core_down),
     .held             (core_held),
     .clear            (core_clear),
-    .run_next         (write_run),
+    .run_next         (core_run_next),
     .peer_reset_start (core_peer_start)
   );
 
@@ -112,6 +113,11 @@ module rfc_top_crossing (
     .data_in  ({read_gray, fab_down, fab_held}),
     .data_out ({read_gray_seen, fab_down_seen, fab_held_seen})
   );
+
+  // The merge stops taking words at the pin's own synchronizer, because the
+  // down flag comes back up to five cycles later and a word written in between
+  // is lost when the pointer clears.
+  assign write_run = core_run_next && !fab_reset_at_core;
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : gen_binary
     assign read_binary_seen[bit_index] = ^read_gray_seen[4:bit_index];
