@@ -368,7 +368,12 @@ beat when rst_core_n falls before the clk_fab edge that takes that beat. ``make 
 and pass (verification plan, sections Reset chain and Reset overlap). ``make reset-stall`` runs a
 second reset of clk_core alone while the sink holds the abort beat, at every clk_fab edge from two
 before to 48 after the fall of rst_core_n, and passes on the RTL with the read hold after an abort
-beat (verification plan, section Reset stall). Starts between those steps were not run. A pin that changes within
+beat (verification plan, section Reset stall). ``make reset-stall-fab`` runs a reset of clk_fab alone
+while the sink holds that beat, and passes on the current RTL, in which the clk_core side forms no
+FIFO word after the first clk_core edge that follows the fall of rst_fab_n. The layouts of commit
+9555d78 predate that change, and there a status record whose request is taken within about five
+clk_core cycles of the fall can be lost (verification plan, section Reset of clk_fab during a
+stall). Starts between those steps were not run. A pin that changes within
 a flop's setup window of the deciding edge can be taken either way.
 
 Modes and scan
