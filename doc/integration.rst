@@ -251,17 +251,17 @@ with the block's port registers. The port budgets count from the mean arrival be
      - TT
      - FF
    * - clk_core
-     - 851.2 ps
-     - 597.6 ps
-     - 450.7 ps
+     - 850.4 ps
+     - 596.9 ps
+     - 450.1 ps
    * - clk_fab
      - 257.4 ps
      - 191.1 ps
      - 152.8 ps
 
-These are the top's sign-off clock figures (port-register skew check, functional mode). The
+These are the top's sign-off clock figures in release 1.1 (port-register skew check, functional mode). The
 Liberty views also give the insertion delay as min_clock_tree_path and max_clock_tree_path arcs.
-For clk_core at SS the view gives 708.8 ps as the minimum and 482.6 ps as the maximum of a rising
+For clk_core at SS the view gives 708.9 ps as the minimum and 483.2 ps as the maximum of a rising
 edge, so its maximum lies below its minimum, and the mean arrival above is the figure to use.
 
 Port timing
@@ -269,9 +269,9 @@ Port timing
 
 The budgets below are the external delays that the block is signed off with. They count from the
 mean clock arrival at the block's registers, which the delivered SDC gives as a -reference_pin on
-every port delay. In the delivered views that is u_merge.gen_receive[0].u_receive.gen_entry[5].word[13]
-for clk_core and u_output.m_axis_tdata[10] for clk_fab in the functional mode, and blk_ready_q and
-core_reset_at_fab in the shift mode. The SoC's paths to and from these ports must fit in the
+every port delay. In the views of release 1.1 that is u_decoder.cdf_valid for clk_core and
+u_output.m_axis_tdata[102] for clk_fab in the functional mode, and cb_ready_q[2] and
+u_crossing.fab_run in the shift mode. The SoC's paths to and from these ports must fit in the
 budgets for setup. Every minimum delay is 0 ps, counted from the same arrival.
 
 .. list-table::
@@ -326,9 +326,9 @@ arc. They have no combinational arc from port to port. Every port of rfc_top is 
 from a register of the top or of a partition, and the top holds no SRAM of its own.
 
 The top's sign-off meets setup, hold and recovery in both modes at SS, TT and FF, the ports' paths
-included. Its worst setup is +115.7 ps at SS, its worst hold +5.6 ps at FF from scan_in[21] into the port
+included. Its worst setup is +115.7 ps at SS, its worst hold +4.6 ps at FF from scan_in[21] into the port
 register u_merge.gen_receive[1].u_receive.write_index[1], and its worst output hold +59.3 ps at FF,
-at m_axis_tdata[99]. The port registers' clock arrivals lie within 42.3 ps of the mean for clk_core
+at m_axis_tdata[99]. The port registers' clock arrivals lie within 40.6 ps of the mean for clk_core
 (335 registers, at SS) and 23.8 ps for clk_fab (143 registers, at SS), where the functional mode
 allows 62.5 ps and 83.35 ps.
 

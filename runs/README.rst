@@ -256,6 +256,17 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 24,645
      - 4,433
      - 77.7% (partitions count as macros)
+   * - 9555d78, release 1.1, empty-folder build
+     - rfc_top
+     - final and GDS (SIGNOFF PASS)
+     - +115.7
+     - 0
+     - +4.6
+     - 0
+     - 0 router, 0 KLayout
+     - 24,645
+     - 4,433
+     - 77.7% (partitions count as macros)
 
 Records:
 
@@ -292,5 +303,8 @@ Records:
   own scripts and release runs.
 - Top rebuild with the read hold after an abort beat (reset-stall.rst) gives the reset_stall run's
   failure, the one-line RTL change that closes it, the top's rebuild and its sign-off runs.
+- Release 1.1 from an empty folder (release-1.1.rst) gives make signoff on a fresh clone of
+  commit 9555d78, its sign-off and release runs and own scripts, and the reset_stall_fab failure on
+  that RTL, with the change that closes it on RTL.
 
 The layout pictures of the placed levels are in images/.

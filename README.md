@@ -8,34 +8,37 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
-The base revision is **signed off** at the current commit: `make -j3 signoff SIGNOFF_FLAGS=--record`
-on the build folder ended in SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco,
-and every one of the project's own scripts passed (flat timing, scan shift, four-state, SLVT share,
-idle power, final floorplan, review runs, and the jitter, chain, overlap and stall reset runs). Its
-top was rebuilt from synthesis after a one-line RTL change that holds FIFO reads for two clk_fab
-edges after an abort beat, which closed the reset_stall run's failure (runs/reset-stall.rst). The
-partitions are the third pass's layouts. The same command on a fresh clone of commit 123074c, in an
-empty build folder with an empty HOME, rebuilt every level and passed in the same way in 4 h 16
-min, with every partition database byte for byte the third pass's (runs/clean-build.rst). That
-commit predates the RTL change, so the current top was built by make in a folder that already held
-the partitions. The ECO revision (luma adaptation steps) is laid out on the routed base coder with
-35 added cells and no moved cell, and rfc_coder_eco ends in SIGNOFF PASS with its frozen layers
-unchanged (runs/eco-layout.rst, run 8). rfc_top_eco ends in SIGNOFF OPEN on two 'tool:' rows: its
-database is the base top's, which the command refuses to compare with itself in its frozen check
-(tried again with signoff 1.6d in this revision), and it therefore measures no added or moved cells
-for the eco_cells goal. make's check that the ECO coder's abstract and the top's synthesis equal
-the base's stands in for both. Two bench runs reach less than review finding R6 and the reset sweep
-ask for, and stay listed in signoff/pending. Timing on paths through the SRAM macros rests on their
-typical-only views and is an estimate.
+Release 1.1 is commit 9555d78. On a fresh clone of it, in an empty build folder with an empty
+HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions, ended in
+SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco, and passed every one of the
+project's own scripts that it ran (flat timing, scan shift, four-state, SLVT share, idle power,
+final floorplan, review runs, and the jitter, chain, overlap and stall reset runs). The release
+runs on that folder passed at rfc_coder, rfc_frontend and rfc_coder_eco; that of rfc_top had not ended when this was written (runs/release-1.1.rst). rfc_top_eco ends in
+SIGNOFF OPEN on two 'tool:' rows: its database is the base top's, which the command refuses to
+compare with itself in its frozen check (tried again with signoff 1.6d at commit 9555d78), and it
+therefore measures no added or moved cells for the eco_cells goal. make's check that the ECO
+coder's abstract and the top's synthesis equal the base's stands in for both. The ECO revision
+(luma adaptation steps) is laid out on the routed base coder with 35 added cells and no moved
+cell, and rfc_coder_eco ends in SIGNOFF PASS with its frozen layers unchanged (runs/eco-layout.rst,
+run 8).
+
+The release is not signed off on one functional point. The reset_stall_fab run, written after the
+release build began, loses a status record whose request is taken within about five clk_core
+cycles after rst_fab_n falls, on the release's RTL (10 of 164 runs, listed in signoff/pending). The
+current commit's RTL stops the crossing's write side on the clk_core synchronizer of rst_fab_n and
+passes all 164 runs, but its top has not been laid out or signed off. The figures below are the
+release's. Two bench runs reach less than review finding R6 and the reset sweep ask for, and stay
+listed in signoff/pending. Timing on paths through the SRAM macros rests on their typical-only
+views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +115.7 ps (sign-off) | runs/third-pass.rst, runs/reset-stall.rst |
-| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/reset-stall.rst |
-| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +5.6 ps at FF (sign-off) | runs/third-pass.rst, runs/reset-stall.rst |
-| flat timing between levels | met | whole design setup +36.8 ps at SS, hold +1.3 ps at FF (func mode) | runs/reset-stall.rst (make flat-timing) |
-| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/reset-stall.rst |
-| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/reset-stall.rst |
+| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +115.7 ps (sign-off) | runs/release-1.1.rst |
+| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/release-1.1.rst |
+| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +4.6 ps at FF (sign-off) | runs/release-1.1.rst |
+| flat timing between levels | met | whole design setup +36.8 ps at SS, hold +1.3 ps at FF (func mode) | runs/release-1.1.rst (make flat-timing) |
+| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/release-1.1.rst |
+| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/release-1.1.rst |
 | throughput | 192 cycles a tile | 192 (bench_tile_cycles) | bench run workload |
 | cells | about 112,000 placed | 132,115 placed and routed (over; the specification's size section gives what makes them) | scripts/cell_census.tcl, third pass and top rebuild with the read hold |
 | hold buffers | about five for each macro input | 9,467 over the design (coder 1,723, front end 1,008, top 1,567), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst, runs/reset-stall.rst |
@@ -44,33 +47,32 @@ typical-only views and is an estimate.
 | starting utilization | coder 50%, front end 53% | 50.1%, 53.3% | scripts/check_floorplan.tcl |
 | channels between partitions | at most 12 um | 10.01 and 9.92 um | scripts/check_floorplan.tcl |
 | top aspect | about 1.6:1 | 1.64:1 | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt |
-| idle power | at most 15% of full load | 8.8% over the four coders, the front end and the top's own cells (load 31.7 mW, idle 2.8 mW) | scripts/idle_power.py, runs/reset-stall.rst |
-| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/third-pass.rst, runs/reset-stall.rst |
-| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 42.3 ps (sign-off) | runs/third-pass.rst, runs/reset-stall.rst |
+| SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt, runs/release-1.1.rst |
+| idle power | at most 15% of full load | 8.8% over the four coders, the front end and the top's own cells (load 31.7 mW, idle 2.8 mW) | scripts/idle_power.py, runs/release-1.1.rst |
+| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/release-1.1.rst |
+| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 40.6 ps (sign-off) | runs/release-1.1.rst |
 | ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco) | runs/eco-layout.rst |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message, and CI checks coverage. Two changes came
-after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs, and commit 31d5d30,
-for the failing reset-stall run.
+a review or a failing test, given in its commit message, and CI checks coverage. Three changes came
+after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs, commit 31d5d30, for
+the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab run. The last one
+is not yet in a layout.
 
 ## Releases
 
-Release 1.0 is commit c172388, whose release runs passed at rfc_coder, rfc_frontend, rfc_top and
-rfc_coder_eco. rfc_top_eco cannot pass a release run while its two 'tool:' rows stay open (its
-release run ended in SIGNOFF FAIL on exactly the frozen and goals checks of those rows, with 29
-checks passed), so each release goes on from the ECO top's database as built, with make's abstract
-and synthesis equality check standing in for those two items.
+| release | commit | how it was built | release runs |
+|---|---|---|---|
+| 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top not ended; rfc_top_eco stopped, since its 'tool:' rows stay open |
+| 1.0 | c172388 | make in a folder that held the earlier passes | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 
-On the empty-folder build of commit 123074c (runs/clean-build.rst), `signoff run --release` ended
-in SIGNOFF PASS at rfc_coder (29 checks), rfc_frontend (29 checks) and rfc_coder_eco (30 checks).
-On the current commit's build, after its recorded make signoff, the same release runs ended in
-SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco. The release runs of rfc_top and
-rfc_top_eco were not run on the current commit, so the current commit is not a release.
-On a fresh clone with an empty HOME, `make -j3 signoff` passed on commit 123074c, and `.ci/run`
-(the test command `make ci`) passed in 18 minutes on commit 93f850c, after which only documents
-and run records changed.
+rfc_top_eco cannot pass a release run while its two 'tool:' rows stay open, so each release goes
+on from the ECO top's database as built, with make's abstract and synthesis equality check
+standing in for those two items. Release 1.0 predates the reset_stall run, whose failure on its RTL
+commit 31d5d30 closed. Release 1.1 predates the reset_stall_fab run, whose failure on its RTL
+commit 2c7a76a closes on RTL only. The test command `.ci/run` passed on a fresh clone with an empty
+HOME in 19 minutes on commit e7e8f37, which holds that change, after which only documents and run
+records changed.
 
 ## Using it
 
@@ -87,7 +89,7 @@ both revisions into build/handoff/base and build/handoff/eco (database, GDS, LEF
 and FF, netlist, SPEF and the SDC of each mode, with a manifest). `make signoff` does all of that,
 runs `signoff` on the three base levels and both ECO levels, and runs the project's own scripts
 (flat timing, scan shift, four-state reset, SLVT share, idle power, the final floorplan check, the
-jitter, chain, overlap and stall reset runs and the review runs). In a parallel make (`make -j3 signoff`)
+jitter, chain, overlap, stall and stall_fab reset runs and the review runs). In a parallel make (`make -j3 signoff`)
 each level's sign-off starts once its views are built, a top's after its partitions' runs, and the
 scripts that read layouts once both revisions are built. A failed run or script is listed in
 build/signoff.failed and fails the target after the rest have run. `make signoff
