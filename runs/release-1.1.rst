@@ -104,6 +104,10 @@ Sign-off
      - stopped before its end, after its frozen check had stopped on the 'tool:' row
        (frozen.start is the final layout itself), which a release run cannot leave open
 
+A release run of rfc_top on the build folder of the previous records, whose top of the same
+commit was rebuilt by make with the read hold after an abort beat (runs reset stall), ended in
+SIGNOFF PASS with 30 checks.
+
 The rfc_top_eco release run was stopped to give its cores to the others, because with its two
 'tool:' rows open it cannot pass. Its last complete release run, on release 1.0, failed on exactly
 those two checks.
