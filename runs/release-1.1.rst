@@ -98,7 +98,7 @@ Sign-off
      - SIGNOFF PASS, 30 checks
    * - rfc_top
      - SIGNOFF PASS, 29 checks
-     - not ended when this record was written
+     - SIGNOFF PASS, 30 checks
    * - rfc_top_eco
      - SIGNOFF OPEN, 28 checks passed, open only on frozen and goals (the two 'tool:' rows of signoff/pending)
      - stopped before its end, after its frozen check had stopped on the 'tool:' row

@@ -13,7 +13,8 @@ HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisi
 SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco, and passed every one of the
 project's own scripts that it ran (flat timing, scan shift, four-state, SLVT share, idle power,
 final floorplan, review runs, and the jitter, chain, overlap and stall reset runs). The release
-runs on that folder passed at rfc_coder, rfc_frontend and rfc_coder_eco; that of rfc_top had not ended when this was written (runs/release-1.1.rst). rfc_top_eco ends in
+runs on that folder then ended in SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and
+rfc_coder_eco (runs/release-1.1.rst). rfc_top_eco ends in
 SIGNOFF OPEN on two 'tool:' rows: its database is the base top's, which the command refuses to
 compare with itself in its frozen check (tried again with signoff 1.6d at commit 9555d78), and it
 therefore measures no added or moved cells for the eco_cells goal. make's check that the ECO
@@ -63,7 +64,7 @@ is not yet in a layout.
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
-| 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top not ended; rfc_top_eco stopped, since its 'tool:' rows stay open |
+| 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco stopped, since its 'tool:' rows stay open |
 | 1.0 | c172388 | make in a folder that held the earlier passes | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 
 rfc_top_eco cannot pass a release run while its two 'tool:' rows stay open, so each release goes
