@@ -251,17 +251,17 @@ with the block's port registers. The port budgets count from the mean arrival be
      - TT
      - FF
    * - clk_core
-     - 850.4 ps
-     - 596.9 ps
-     - 450.1 ps
+     - 848.3 ps
+     - 595.6 ps
+     - 449.2 ps
    * - clk_fab
-     - 257.4 ps
-     - 191.1 ps
-     - 152.8 ps
+     - 286.5 ps
+     - 209.8 ps
+     - 165.7 ps
 
-These are the top's sign-off clock figures in release 1.1 (port-register skew check, functional mode). The
+These are the top's sign-off clock figures in release 1.2 (port-register skew check, functional mode). The
 Liberty views also give the insertion delay as min_clock_tree_path and max_clock_tree_path arcs.
-For clk_core at SS the view gives 708.9 ps as the minimum and 483.2 ps as the maximum of a rising
+For clk_core at SS the view gives 714.0 ps as the minimum and 485.7 ps as the maximum of a rising
 edge, so its maximum lies below its minimum, and the mean arrival above is the figure to use.
 
 Port timing
@@ -269,9 +269,10 @@ Port timing
 
 The budgets below are the external delays that the block is signed off with. They count from the
 mean clock arrival at the block's registers, which the delivered SDC gives as a -reference_pin on
-every port delay. In the views of release 1.1 that is u_decoder.cdf_valid for clk_core and
-u_output.m_axis_tdata[102] for clk_fab in the functional mode, and cb_ready_q[2] and
-u_crossing.fab_run in the shift mode. The SoC's paths to and from these ports must fit in the
+every port delay. In the views of release 1.2 that is
+u_merge.gen_receive[0].u_receive.gen_entry[0].word[11] for clk_core and u_output.m_axis_tdata[102]
+for clk_fab in the functional mode, and blk_ready_q and u_core_reset_sync_fab.u_stage1 in the shift
+mode. The SoC's paths to and from these ports must fit in the
 budgets for setup. Every minimum delay is 0 ps, counted from the same arrival.
 
 .. list-table::
@@ -326,10 +327,11 @@ arc. They have no combinational arc from port to port. Every port of rfc_top is 
 from a register of the top or of a partition, and the top holds no SRAM of its own.
 
 The top's sign-off meets setup, hold and recovery in both modes at SS, TT and FF, the ports' paths
-included. Its worst setup is +115.7 ps at SS, its worst hold +4.6 ps at FF from scan_in[21] into the port
-register u_merge.gen_receive[1].u_receive.write_index[1], and its worst output hold +59.3 ps at FF,
-at m_axis_tdata[99]. The port registers' clock arrivals lie within 40.6 ps of the mean for clk_core
-(335 registers, at SS) and 23.8 ps for clk_fab (143 registers, at SS), where the functional mode
+included. In release 1.2 its worst setup is +56.7 ps at SS, its worst hold +2.7 ps at FF between
+two registers of its own (gen_coder_port[0].cb_data[16] into
+u_merge.gen_receive[0].u_receive.gen_entry[3].word[16]), and its worst output hold +52.9 ps at FF,
+at pix_ready. The port registers' clock arrivals lie within 46.0 ps of the mean for clk_core
+(335 registers, at SS) and 20.0 ps for clk_fab (143 registers, at SS), where the functional mode
 allows 62.5 ps and 83.35 ps.
 
 Resets
@@ -369,10 +371,10 @@ and pass (verification plan, sections Reset chain and Reset overlap). ``make res
 second reset of clk_core alone while the sink holds the abort beat, at every clk_fab edge from two
 before to 48 after the fall of rst_core_n, and passes on the RTL with the read hold after an abort
 beat (verification plan, section Reset stall). ``make reset-stall-fab`` runs a reset of clk_fab alone
-while the sink holds that beat, and passes on the current RTL, in which the clk_core side forms no
-FIFO word after the first clk_core edge that follows the fall of rst_fab_n. The layouts of commit
-9555d78 predate that change, and there a status record whose request is taken within about five
-clk_core cycles of the fall can be lost (verification plan, section Reset of clk_fab during a
+while the sink holds that beat, and passes on the RTL of release 1.2, in which the clk_core side
+forms no FIFO word after the first clk_core edge that follows the fall of rst_fab_n. Releases 1.1
+and earlier predate that change, and there a status record whose request is taken within about
+five clk_core cycles of the fall can be lost (verification plan, section Reset of clk_fab during a
 stall). Starts between those steps were not run. A pin that changes within
 a flop's setup window of the deciding edge can be taken either way.
 

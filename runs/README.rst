@@ -267,6 +267,17 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 24,645
      - 4,433
      - 77.7% (partitions count as macros)
+   * - 58124bb, release 1.2, empty-folder build
+     - rfc_top
+     - final and GDS (SIGNOFF PASS)
+     - +56.7
+     - 0
+     - +2.7
+     - 0
+     - 0 router, 0 KLayout
+     - 24,616
+     - 4,429
+     - 77.7% (partitions count as macros)
 
 Records:
 
@@ -306,5 +317,8 @@ Records:
 - Release 1.1 from an empty folder (release-1.1.rst) gives make signoff on a fresh clone of
   commit 9555d78, its sign-off and release runs and own scripts, and the reset_stall_fab failure on
   that RTL, with the change that closes it on RTL.
+- Release 1.2 from an empty folder (release-1.2.rst) gives make signoff on a fresh clone of
+  commit 58124bb, whose top carries that change, with its sign-off and release runs and own
+  scripts.
 
 The layout pictures of the placed levels are in images/.

@@ -8,62 +8,61 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
-Release 1.1 is commit 9555d78. On a fresh clone of it, in an empty build folder with an empty
+Release 1.2 is commit 58124bb. On a fresh clone of it, in an empty build folder with an empty
 HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions, ended in
 SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco, and passed every one of the
 project's own scripts that it ran (flat timing, scan shift, four-state, SLVT share, idle power,
-final floorplan, review runs, and the jitter, chain, overlap and stall reset runs). The release
-runs on that folder then ended in SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and
-rfc_coder_eco (runs/release-1.1.rst). rfc_top_eco ends in
-SIGNOFF OPEN on two 'tool:' rows: its database is the base top's, which the command refuses to
-compare with itself in its frozen check (tried again with signoff 1.6d at commit 9555d78), and it
-therefore measures no added or moved cells for the eco_cells goal. make's check that the ECO
-coder's abstract and the top's synthesis equal the base's stands in for both. The ECO revision
-(luma adaptation steps) is laid out on the routed base coder with 35 added cells and no moved
-cell, and rfc_coder_eco ends in SIGNOFF PASS with its frozen layers unchanged (runs/eco-layout.rst,
-run 8).
+final floorplan, review runs, and the jitter, chain, overlap, stall and stall_fab reset runs). The
+release runs on that folder then ended in SIGNOFF PASS at rfc_coder, rfc_frontend,
+rfc_coder_eco and rfc_top (runs/release-1.2.rst). rfc_top_eco ends in SIGNOFF OPEN on two
+'tool:' rows: its database is the base top's, which the command refuses to compare with itself in
+its frozen check (tried again with signoff 1.6d in release 1.2's make signoff), and it therefore
+measures no added or moved cells for the eco_cells goal. make's check that the ECO coder's
+abstract and the top's synthesis equal the base's stands in for both. The ECO revision (luma
+adaptation steps) is laid out on the routed base coder with 35 added cells and no moved cell, and
+rfc_coder_eco ends in SIGNOFF PASS with its frozen layers unchanged (runs/eco-layout.rst, run 8).
 
-The release is not signed off on one functional point. The reset_stall_fab run, written after the
-release build began, loses a status record whose request is taken within about five clk_core
-cycles after rst_fab_n falls, on the release's RTL (10 of 164 runs, listed in signoff/pending). The
-current commit's RTL stops the crossing's write side on the clk_core synchronizer of rst_fab_n and
-passes all 164 runs, but its top has not been laid out or signed off. The figures below are the
-release's. Two bench runs reach less than review finding R6 and the reset sweep ask for, and stay
-listed in signoff/pending. Timing on paths through the SRAM macros rests on their typical-only
-views and is an estimate.
+Release 1.2 carries the crossing's write stop on the clk_core synchronizer of rst_fab_n, which
+closes the reset_stall_fab failure that release 1.1's RTL shows (a status record lost when its
+request is taken within about five clk_core cycles after rst_fab_n falls): make reset-stall-fab
+passes 164 of 164 runs in release 1.2's make signoff. The figures below are release 1.2's. Two
+bench runs reach less than review finding R6 and the reset sweep ask for, and stay listed in
+signoff/pending. Timing on paths through the SRAM macros rests on their typical-only views and is
+an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +115.7 ps (sign-off) | runs/release-1.1.rst |
-| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/release-1.1.rst |
-| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +4.6 ps at FF (sign-off) | runs/release-1.1.rst |
-| flat timing between levels | met | whole design setup +36.8 ps at SS, hold +1.3 ps at FF (func mode) | runs/release-1.1.rst (make flat-timing) |
-| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/release-1.1.rst |
-| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/release-1.1.rst |
+| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +56.7 ps (sign-off) | runs/release-1.2.rst |
+| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/release-1.2.rst |
+| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +2.7 ps at FF (sign-off) | runs/release-1.2.rst |
+| flat timing between levels | met | whole design setup +36.7 ps at SS, hold +1.7 ps at FF (func mode) | runs/release-1.2.rst (make flat-timing) |
+| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/release-1.2.rst |
+| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/release-1.2.rst |
 | throughput | 192 cycles a tile | 192 (bench_tile_cycles) | bench run workload |
-| cells | about 112,000 placed | 132,115 placed and routed (over; the specification's size section gives what makes them) | scripts/cell_census.tcl, third pass and top rebuild with the read hold |
-| hold buffers | about five for each macro input | 9,467 over the design (coder 1,723, front end 1,008, top 1,567), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst, runs/reset-stall.rst |
+| cells | about 112,000 placed | 132,086 placed and routed (over; the specification's size section gives what makes them) | make check-slvt, runs/release-1.2.rst |
+| hold buffers | about five for each macro input | 9,535 over the design (coder 1,723, front end 1,008, top 1,635), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst, the top's final report in release 1.2 |
 | clock skew in a partition | about 60 ps at SS | coder 45.8 ps, front end 64.6 ps (sign-off clock_skew) | runs/third-pass.rst |
 | SRAM macros | 28 | 28 | |
 | starting utilization | coder 50%, front end 53% | 50.1%, 53.3% | scripts/check_floorplan.tcl |
 | channels between partitions | at most 12 um | 10.01 and 9.92 um | scripts/check_floorplan.tcl |
 | top aspect | about 1.6:1 | 1.64:1 | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt, runs/release-1.1.rst |
-| idle power | at most 15% of full load | 8.8% over the four coders, the front end and the top's own cells (load 31.7 mW, idle 2.8 mW) | scripts/idle_power.py, runs/release-1.1.rst |
-| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/release-1.1.rst |
-| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 40.6 ps (sign-off) | runs/release-1.1.rst |
+| SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt, runs/release-1.2.rst |
+| idle power | at most 15% of full load | 8.9% over the four coders, the front end and the top's own cells (load 31.7 mW, idle 2.8 mW) | scripts/idle_power.py, runs/release-1.2.rst |
+| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/release-1.2.rst |
+| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 46.0 ps clk_core and 20.0 ps clk_fab (sign-off) | runs/release-1.2.rst |
 | ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco) | runs/eco-layout.rst |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message, and CI checks coverage. Three changes came
 after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs, commit 31d5d30, for
-the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab run. The last one
-is not yet in a layout.
+the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab run. Release 1.2
+is the first release with all three.
 
 ## Releases
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
+| 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco run after make signoff (runs/release-1.2.rst) |
 | 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco stopped, since its 'tool:' rows stay open |
 | 1.0 | c172388 | make in a folder that held the earlier passes | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 
@@ -71,9 +70,9 @@ rfc_top_eco cannot pass a release run while its two 'tool:' rows stay open, so e
 on from the ECO top's database as built, with make's abstract and synthesis equality check
 standing in for those two items. Release 1.0 predates the reset_stall run, whose failure on its RTL
 commit 31d5d30 closed. Release 1.1 predates the reset_stall_fab run, whose failure on its RTL
-commit 2c7a76a closes on RTL only. The test command `.ci/run` passed on a fresh clone with an empty
-HOME in 19 minutes on commit e7e8f37, which holds that change, after which only documents and run
-records changed.
+commit 2c7a76a closed, and which release 1.2 passes. The test command `.ci/run` passed in CI on
+release 1.2's commit 58124bb (1,006 s), and again on a fresh clone with an empty HOME on the commit
+that records release 1.2 (runs/release-1.2.rst).
 
 ## Using it
 
