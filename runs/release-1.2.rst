@@ -111,7 +111,8 @@ Sign-off
      - SIGNOFF OPEN, 28 checks passed, open only on frozen and goals (the two 'tool:' rows of
        signoff/pending; the frozen check stopped again with "frozen.start is the final layout
        itself")
-     - running when this record was written
+     - SIGNOFF FAIL on exactly frozen and goals, the checks of its two 'tool:' rows, which a
+       release run does not leave open; 29 checks passed
 
 Own scripts
 -----------

@@ -14,8 +14,9 @@ SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco, and passed e
 project's own scripts that it ran (flat timing, scan shift, four-state, SLVT share, idle power,
 final floorplan, review runs, and the jitter, chain, overlap, stall and stall_fab reset runs). The
 release runs on that folder then ended in SIGNOFF PASS at rfc_coder, rfc_frontend,
-rfc_coder_eco and rfc_top (runs/release-1.2.rst). rfc_top_eco ends in SIGNOFF OPEN on two
-'tool:' rows: its database is the base top's, which the command refuses to compare with itself in
+rfc_coder_eco and rfc_top (runs/release-1.2.rst). rfc_top_eco is not signed off: its sign-off
+run ends in SIGNOFF OPEN on two 'tool:' rows, and its release run in SIGNOFF FAIL on exactly those
+two checks, with 29 passed: its database is the base top's, which the command refuses to compare with itself in
 its frozen check (tried again with signoff 1.6d in release 1.2's make signoff), and it therefore
 measures no added or moved cells for the eco_cells goal. make's check that the ECO coder's
 abstract and the top's synthesis equal the base's stands in for both. The ECO revision (luma
@@ -62,7 +63,7 @@ is the first release with all three.
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
-| 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco run after make signoff (runs/release-1.2.rst) |
+| 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 | 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco stopped, since its 'tool:' rows stay open |
 | 1.0 | c172388 | make in a folder that held the earlier passes | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 
@@ -71,8 +72,8 @@ on from the ECO top's database as built, with make's abstract and synthesis equa
 standing in for those two items. Release 1.0 predates the reset_stall run, whose failure on its RTL
 commit 31d5d30 closed. Release 1.1 predates the reset_stall_fab run, whose failure on its RTL
 commit 2c7a76a closed, and which release 1.2 passes. The test command `.ci/run` passed in CI on
-release 1.2's commit 58124bb (1,006 s), and again on a fresh clone with an empty HOME on the commit
-that records release 1.2 (runs/release-1.2.rst).
+release 1.2's commit 58124bb (1,006 s), and again on a fresh clone with an empty HOME on commit
+50effe6, which records release 1.2 (1,058 s, exit 0).
 
 ## Using it
 
