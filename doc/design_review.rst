@@ -66,7 +66,10 @@ later flow or sign-off run.
      - minor
      - One record for each group, the last group closed early, unused nibbles are not tiles, and
        the status record gives the tile count.
-     - config run (frames of 64 and 34 tiles), test_half_8k_frame
+     - config run, with frames of 64 and 34 tiles. A frame carries whole tile pairs, so a frame of
+       34 tiles gives the partial last group in place of one of 33. That group is closed after two
+       tiles, and its size record (30 zero nibbles) and status record (34 tiles, none raw) are
+       compared with the model's. test_size_records_of_64_and_66_tile_frames, test_half_8k_frame
    * - R7
      - DFFASRHQNx1 has no scan input, so the reset synchronizers cannot join a chain.
      - minor

@@ -2,7 +2,7 @@ FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func shift
 SIGNOFF_LEVELS := $(LEVELS) rfc_coder_eco rfc_top_eco
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= flat-timing scan-flush four-state check-slvt check-idle-power check-final-floorplan reset-jitter reset-chain reset-overlap reset-stall reset-stall-fab
+OWN_CHECKS ?= flat-timing scan-flush four-state check-slvt check-idle-power check-final-floorplan reset-jitter reset-chain reset-overlap reset-stall reset-stall-fab reset-sweep
 
 .PHONY: signoff handoff flat-timing flat-timing-fault check-final-floorplan review-runs $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
@@ -60,7 +60,7 @@ flat-timing:
 	  for mode in $(FLAT_MODES); do \
 	    CORNER=$$corner MODE=$$mode BUILD=$(BUILD) OUT=$(BUILD)/flat/$${corner}_$$mode \
 	      sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(BUILD)/flat/$${corner}_$$mode.log 2>&1 || status=1; \
-	    tail -n 12 $(BUILD)/flat/$${corner}_$$mode.log; \
+	    grep -v '^Warning' $(BUILD)/flat/$${corner}_$$mode.log; \
 	  done; \
 	done; \
 	exit $$status

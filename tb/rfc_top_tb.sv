@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// make reset-sweep points this at vectors that it generates into its build folder
+`ifndef RFC_CASES
+`define RFC_CASES "tests/cases/"
+`endif
+
 module rfc_top_tb;
 
   localparam int INPUT_DEPTH = 16384;
@@ -1009,10 +1014,10 @@ module rfc_top_tb;
     logic [127:0] word;
     logic [7:0] operation;
     wait (clocks_running);
-    $readmemh({"tests/cases/", test_name, ".in.hex"}, input_beats);
-    $readmemh({"tests/cases/", test_name, ".out.hex"}, expected_beats);
-    $readmemh({"tests/cases/", test_name, ".ann.hex"}, annotations);
-    $readmemh({"tests/cases/", test_name, ".ctl.hex"}, control);
+    $readmemh({`RFC_CASES, test_name, ".in.hex"}, input_beats);
+    $readmemh({`RFC_CASES, test_name, ".out.hex"}, expected_beats);
+    $readmemh({`RFC_CASES, test_name, ".ann.hex"}, annotations);
+    $readmemh({`RFC_CASES, test_name, ".ctl.hex"}, control);
     if (control[0][127:120] != OP_LIMIT) begin
       fail($sformatf("no control file for test %s", test_name));
     end
