@@ -1,7 +1,9 @@
 # The ECO top is the routed base top with the ECO coder in all four coder
-# copies. Its own netlist is the base top's, so its database, netlist and
-# parasitics are taken over, and only the stream and the timing views read
-# the ECO coder.
+# copies. Its database is the base top's with the coders bound to the ECO
+# coder's abstract, and is checked to hold the base top's instances, nets,
+# pins, wires and vias unchanged, so its netlist must come out as the base
+# top's and the base top's parasitics stand. The stream and the timing views
+# read the ECO coder's own.
 ECO_TOP_BASE ?= $(BUILD)/rfc_top
 ECO_TOP_CODER ?= $(BUILD)/rfc_coder_eco
 ECO_TOP := $(BUILD)/rfc_top_eco
@@ -13,7 +15,8 @@ ECO_TOP_BLOCKS := $(ECO_TOP)/blocks
 # The base top's final stamp stands for its database and layouts, the ECO
 # coder's views and layout for what replaces the base coder's.
 eco_top_coder_libs = $(foreach corner,ss tt ff,$(ECO_TOP_CODER)/views/rfc_coder_$(corner).lib)
-$(shell flow/stamp.sh $(ECO_TOP)/stamps/final "" scripts/eco_abstract.tcl flow/stream.py \
+$(shell flow/stamp.sh $(ECO_TOP)/stamps/final "" scripts/eco_abstract.tcl flow/util.tcl flow/eco_wires.tcl flow/eco_top.tcl \
+  flow/rfc_top/settings.tcl flow/stream.py \
   $(ECO_TOP_CODER)/views/rfc_coder.lef $(ECO_TOP_CODER)/6_final.gds $(ECO_TOP_BASE)/stamps/final $(ECO_TOP)/stamps/synth)
 $(shell flow/stamp.sh $(ECO_TOP)/stamps/views "" $(call inputs_views,rfc_top) $(eco_top_coder_libs) $(ECO_TOP)/stamps/final)
 
@@ -26,10 +29,15 @@ define eco_top_step
 	echo "$1 $$(($$(date +%s) - start)) s" > $(ECO_TOP)/logs/$1.time
 endef
 
-# The database is taken over only where the top's synthesis is the base's
-# and the coder's abstract is the one that the base database holds. The
-# check prints every pin, outline or obstruction line that differs, and the
-# last outputs are removed first so that none outlives a failed check.
+# The database is built only where the top's synthesis is the base's and
+# the coder's abstract is the one that the base database holds. The
+# abstract check prints every pin, outline or obstruction line that
+# differs, and the last outputs are removed first so that none outlives a
+# failed check. The parasitics are the base top's, since the comparison
+# shows every wire and via as the base has them.
+eco_top_database = TOP_DB=$1 BASE_DB=$(ECO_TOP_BASE)/6_final.odb ECO_LEF=$(ECO_TOP_CODER)/views/rfc_coder.lef \
+  $(OPENROAD) -no_init -exit flow/eco_top.tcl
+
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/final | $(ECO_TOP_BASE)/6_final.gds $(ECO_TOP_CODER)/views/done $(ECO_TOP)/1_synth.v
 	@echo "rfc_top_eco abstract"
 	@rm -f $@ $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef
@@ -37,8 +45,30 @@ $(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/final | $(ECO_TOP_BASE)/6_final.gds $(
 	  { echo "rfc_top_eco: the top's synthesis differs from the base top's"; exit 1; }
 	@MASTER=rfc_coder BASE_DB=$(ECO_TOP_BASE)/6_final.odb ECO_LEF=$(ECO_TOP_CODER)/views/rfc_coder.lef \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/eco_abstract.tcl
-	cp $(ECO_TOP_BASE)/6_final.v $(ECO_TOP_BASE)/6_final.spef $(ECO_TOP)/
-	cp $(ECO_TOP_BASE)/6_final.odb $@
+	$(call eco_top_step,database,$(call eco_top_database,$(ECO_TOP_BASE)/6_final.odb))
+	@cmp $(ECO_TOP_BASE)/6_final.v $(ECO_TOP)/6_final.v || \
+	  { echo "rfc_top_eco: the netlist written from the database differs from the base top's"; exit 1; }
+	cp $(ECO_TOP_BASE)/6_final.spef $(ECO_TOP)/
+
+# A copy of the base top with one cell moved by a site and one segment of
+# a signal wire removed must fail the comparison on both.
+ECO_TOP_FAULT := $(ECO_TOP)/fault
+
+.PHONY: eco-top-fault
+eco-top-fault:
+	rm -rf $(ECO_TOP_FAULT)
+	mkdir -p $(ECO_TOP_FAULT)
+	BASE_DB=$(ECO_TOP_BASE)/6_final.odb FAULTY_DB=$(ECO_TOP_FAULT)/faulty.odb \
+	  $(OPENROAD) -no_init -exit tests/faults/disturb_top.tcl
+	if LEVEL=rfc_top BUILD_DIR=$(ECO_TOP_FAULT) $(call eco_top_database,$(ECO_TOP_FAULT)/faulty.odb) \
+	  > $(ECO_TOP_FAULT)/database.log 2>&1; then \
+	  echo "the ECO top's comparison passed a moved cell and a cut wire"; exit 1; \
+	else \
+	  grep "^differs: instance" $(ECO_TOP_FAULT)/database.log && \
+	  grep "^differs: signal wire" $(ECO_TOP_FAULT)/database.log && \
+	  grep "FLW-0134" $(ECO_TOP_FAULT)/database.log; \
+	fi
+	rm -f $(ECO_TOP_FAULT)/faulty.odb
 
 # the base top's DEF streamed with the ECO coder's layout, from the lists
 # that the final stage gives the stream

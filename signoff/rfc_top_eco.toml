@@ -12,8 +12,9 @@ from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 
 # The synthesized netlist is the patched RTL's, with the partitions as black
-# boxes. The final database and GDS are those of the ECO stage, which takes
-# the routed base top with the ECO coder's views.
+# boxes. The final database is the routed base top's with its four coders
+# bound to the ECO coder's abstract, and the GDS is the base top's DEF
+# streamed with the ECO coder's layout.
 [files]
 synth = "build/rfc_top_eco/1_synth.v"
 odb = "build/rfc_top_eco/6_final.odb"
