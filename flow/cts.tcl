@@ -163,7 +163,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 check_slvt_share
 detailed_placement
-optimize_mirroring
+if {![info exists repair_mirroring] || $repair_mirroring} {
+  optimize_mirroring
+}
 check_placement -verbose -report_file_name $reports/check_placement_cts.rpt
 check_cell_tap_distance
 check_supply_connections

@@ -33,11 +33,12 @@ if {[file exists flow/$level/route_balance.tcl]} {
 # corners are clean or the third round is done. Long nets came out of
 # detailed routing with up to a quarter more slew than estimated here, so
 # slew and capacitance are repaired with a margin.
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 10}]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
   check_slvt_share
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt

@@ -365,4 +365,13 @@ puts $stream [format "swapped        %d cells (access kept), %d refused" \
 puts $stream [format "after swaps    setup %.1f ps at SS, hold %.1f ps at FF (were %.1f, %.1f)" \
   $setup $hold $setup_before $hold_before]
 close $stream
+
+# With HOLD_STRICT set, a miss of the aim fails the stage with its endpoints.
+if {[info exists ::env(HOLD_STRICT)] && $hold < $hold_target} {
+  foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $hold_target -sort_by_slack] {
+    puts [format "hold %.1f ps at FF: %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
+  }
+  utl::error FLW 83 [format "hold is %.1f ps at FF after the swaps, below their aim of %.1f ps" $hold $hold_target]
+}
 save_stage 5_3_eco

@@ -249,7 +249,8 @@ proc port_balance_early {clock target} {
       }
       set step [expr {$after - $before}]
       if {$latest + $step > $target} {
-        remove_buffers ${leaf_name}_port_delay$added
+        # insert_buffer appends a number to the name that it was given
+        remove_buffers [[port_balance_driver [$input getNet]] getName]
         incr added -1
         break
       }

@@ -55,14 +55,15 @@ if {[llength $left]} {
 # Sign-off read the hold of the worst port path 3.0 ps below this reading
 # (scan_in[23], second pass), since it takes its own register as the mean
 # clock arrival. The top's hold swaps therefore run once more with a target
-# of 5 ps, in a folder of their own on the swapped database.
+# of 5 ps, in a folder of their own on the swapped database, and the stage
+# fails where they fall short of it.
 set fix $build/route_fix
 file delete -force $fix
 file mkdir $fix
 write_db $fix/5_2_route.odb
 file link -symbolic $fix/5_2_route.spef [file normalize $build/5_2_route.spef]
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-exec env BUILD_DIR=$fix HOLD_TARGET=5.0 $openroad -no_init -exit flow/hold_swap.tcl >@ stdout 2>@ stderr
+exec env BUILD_DIR=$fix HOLD_TARGET=5.0 HOLD_STRICT=1 $openroad -no_init -exit flow/hold_swap.tcl >@ stdout 2>@ stderr
 set source [open $fix/reports/5_3_eco.txt]
 set stream [open $reports/5_3_eco.txt a]
 puts -nonewline $stream [read $source]

@@ -38,6 +38,10 @@ set asynchronous_inputs {rst_core_n rst_fab_n}
 set loop_registers {}
 
 # clock tree
+# Mirroring after the tree's repair picked a different cell among equals
+# from run to run (7,971 or 7,972 mirrored from one database), so the top
+# keeps the placement's own mirroring only.
+set repair_mirroring 0
 # gated groups are brought within this of the latest one, in ps
 set gate_balance_tolerance 8
 # hold uncertainty at the partitions' clock pins in the flow, in ps
@@ -45,6 +49,9 @@ set gate_balance_tolerance 8
 set partition_hold_uncertainty 35
 
 # routing
+# hold margin of the repair on global routing's parasitics, in ps: detailed
+# routing took about 8 ps of hold away, and the final swaps aim at 5
+set route_hold_margin 20
 set max_routing_layer M7
 set signal_layers M2-$max_routing_layer
 set clock_layers M4-$max_routing_layer
