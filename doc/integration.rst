@@ -236,7 +236,10 @@ The two clocks are asynchronous, and the block carries its own crossing. Its syn
 FIFO paths are bounded in the block's SDC by set_max_delay of 1.25 ns without clock latency, with
 no hold check, and the SDC declares no clock groups. When the SoC times the block flat, a clock
 group or false path between clk_core and clk_fab must not cover the block's own paths, because it
-would remove those bounds.
+would remove those bounds. The port delays must keep the delivered SDC's reference pins, since a
+mean over the partitions' registers as well lies later (872.7 ps against 848.3 ps for clk_core at
+SS in release 1.2). With OpenSTA, the clock gates' views must be read without the when condition
+on their GCLK fall arc, or the shift mode leaves every register behind a gate untimed.
 
 Both clock roots are at the south pins, and the block's trees add an insertion delay that the
 SoC's tree must take into account, so that the SoC's registers at the ports are clocked in step
@@ -268,8 +271,8 @@ Port timing
 -----------
 
 The budgets below are the external delays that the block is signed off with. They count from the
-mean clock arrival at the block's registers, which the delivered SDC gives as a -reference_pin on
-every port delay. In the views of release 1.2 that is
+mean clock arrival at the top level's own registers, without the partitions' registers, which the
+delivered SDC gives as a -reference_pin on every port delay. In the views of release 1.2 that is
 u_merge.gen_receive[0].u_receive.gen_entry[0].word[11] for clk_core and u_output.m_axis_tdata[102]
 for clk_fab in the functional mode, and blk_ready_q and u_core_reset_sync_fab.u_stage1 in the shift
 mode. The SoC's paths to and from these ports must fit in the

@@ -658,7 +658,7 @@ Clocking
 The clock root of clk_core is at the south edge under the merge region. The top's tree drives each
 partition's clk_core pin and the top's own registers. Each partition's clock latency appears in its
 timing views, and the top's tree clocks its port registers at the partitions' internal arrival. A
-flat timing run in sta, with every level's netlist and SPEF, checks every path between levels.
+flat timing run in sta, with every level's netlist and SPEF, checks every path of the whole design, the top's ports included.
 At every level the port registers must be clocked within 62.5 ps (5% of the period) of the mean
 arrival of all registers. The tree builder balances gated branches with chains of delay buffers
 and can leave whole branches of port registers late or early, so after the tree is built a late
