@@ -15,7 +15,7 @@
 # metal, which sign-off's routing check marks as NS Metal), and keep 18 nm
 # from the cell's other metal. The reading is first tried on the old cell:
 # each of its signal pins must have a via pad on its own metal, or the
-# stage stops.
+# cell is kept as it is.
 #
 # Parasitics are the ones the eco stage extracted (5_2_route.spef); this
 # session extracts nothing, since extraction drops the router's patches
@@ -273,8 +273,10 @@ proc swap_keeping_access {inst} {
         }
       }
     }
+    # a pin reached without a via of its own cannot be judged, so it is kept
     if {!$landed} {
-      utl::error FLW 82 "no via of [$net getName] lands on $name/$pin as read: the swap check cannot judge it"
+      puts "swap $name refused: no via of [$net getName] lands on $pin as read"
+      return {}
     }
   }
   foreach pad [nearby_pads $inst] {

@@ -29,13 +29,15 @@ proc top_mean_arrival_ps {clock corner} {
   return [sta::time_sta_ui [dict get $means $corner]]
 }
 
-# Each coder's port registers and the receive buffer that they feed sit
-# side by side in the spine, yet the tree builder clocked their gates
+# Each coder's data port registers and the receive buffer that they feed
+# sit side by side in the spine, yet the tree builder clocked their gates
 # through delay chains of their own that part 0.1 ns below the root: OCV on
 # the 0.3 ns apart cost about 35 ps of hold between them. Their gates are
 # hung on one buffer, driven from the tree where the registers below come
 # out at the top's mean arrival, so that only the gates and their own trees
-# are apart.
+# are apart. The configuration port's gate keeps its own branch: its enable
+# comes late from the decoder, and on the shared branch its clock came early
+# enough to cost that enable 33 ps of setup.
 proc clock_driver_output {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -87,13 +89,13 @@ proc shared_gate_branch {coder mean below} {
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
-    if {[string first "gen_coder_port\[$coder\]." $name] == 0 ||
+    if {[string first "gen_coder_port\[$coder\].u_cb_gate." $name] == 0 ||
         [string first "u_merge.gen_receive\[$coder\]." $name] == 0} {
       lappend gates $inst
     }
   }
   if {![llength $gates]} {
-    utl::error FLW 76 "no clock gate of coder $coder's port registers or receive buffer"
+    utl::error FLW 76 "no clock gate of coder $coder's data port registers or receive buffer"
   }
 
   # mean insertion below the gates, and the nets above them

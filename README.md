@@ -85,12 +85,15 @@ planted fault, and `signoff run --early` on every level.
 `make views-LEVEL` builds a level to its routed database, GDS and hand-off views (the top first
 builds the partitions and their views, and make redoes a stage only when the content of its inputs
 changes). `make views-rfc_coder_eco` lays out the ECO on the routed base coder, and `make
-views-rfc_top_eco` takes the base top over with the ECO coder. `make handoff` writes every level of
+views-rfc_top_eco` binds the routed base top's four coders to the ECO coder's abstract, in a
+database of its own that is checked to hold the base top's instances, nets, pins and wires
+unchanged. `make handoff` writes every level of
 both revisions into build/handoff/base and build/handoff/eco (database, GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the SDC of each mode, with a manifest). `make signoff` does all of that,
 runs `signoff` on the three base levels and both ECO levels, and runs the project's own scripts
 (flat timing, scan shift, four-state reset, SLVT share, idle power, the final floorplan check, the
-jitter, chain, overlap, stall and stall_fab reset runs and the review runs). In a parallel make (`make -j3 signoff`)
+jitter, chain, overlap, stall and stall_fab reset runs, the reset sweep at every clk_core cycle
+and the review runs). In a parallel make (`make -j3 signoff`)
 each level's sign-off starts once its views are built, a top's after its partitions' runs, and the
 scripts that read layouts once both revisions are built. A failed run or script is listed in
 build/signoff.failed and fails the target after the rest have run. `make signoff
