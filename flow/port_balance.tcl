@@ -42,7 +42,9 @@ proc port_balance_registers {} {
     if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} continue
     dict set found [$inst getName] $inst
   }
-  return [dict values $found]
+  # by name, since the timer's fanout comes in an order that differs from
+  # run to run, and so would the order of the edits below
+  return [lmap name [lsort [dict keys $found]] {dict get $found $name}]
 }
 
 proc port_balance_clock_input {inst} {

@@ -23,7 +23,12 @@ proc scan_end_registers {} {
   return [dict values $found]
 }
 
+# by name, as the functional ones, and each once
 rename port_balance_registers functional_port_registers
 proc port_balance_registers {} {
-  return [lsort -unique [concat [functional_port_registers] [scan_end_registers]]]
+  set found {}
+  foreach inst [concat [functional_port_registers] [scan_end_registers]] {
+    dict set found [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $found]] {dict get $found $name}]
 }
