@@ -116,3 +116,36 @@ port_balance_registers now returns the registers sorted by name, at every level.
 
 Two tree stages of the top with this change, at ten threads from one placed database, gave the
 same database (a9980fcb), and their logs are equal line for line.
+
+Detailed route was run a second time at ten threads from the global route database of the first
+of the two builds of 66cbcff, in a folder of its own: its 5_2_route.odb equals the first build's
+(f4103423), with the same violation counts at every iteration. Global route was run twice at ten threads from
+the sorted tree stage's database, and the two 5_1_global_route.odb are equal. The eco stage, the
+route fixes and the final stage were run again on the second detailed route, and its 5_3_eco.odb,
+6_final.odb, 6_final.gds and 6_final.v equal the first build's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage, ten threads
+     - before (release 1.2's flow, 66cbcff)
+     - after (58ec593)
+   * - synthesis, placement
+     - equal
+     - equal
+   * - tree
+     - differs (mirroring; then the port-register order)
+     - equal (a9980fcb)
+   * - global route
+     - follows the tree
+     - equal
+   * - detailed route
+     - follows the tree
+     - equal, from one global route (f4103423)
+   * - eco, route fixes, final, GDS, netlist
+     - follows the tree
+     - equal, from one detailed route
+
+The two builds of 66cbcff, whose trees differ only in that order, came out at +68.5 and +70.4 ps
+of routed setup at SS and +5.7 and +6.0 ps of hold at FF.
