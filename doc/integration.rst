@@ -254,17 +254,17 @@ with the block's port registers. The port budgets count from the mean arrival be
      - TT
      - FF
    * - clk_core
-     - 848.3 ps
-     - 595.6 ps
-     - 449.2 ps
+     - 843.6 ps
+     - 593.1 ps
+     - 448.0 ps
    * - clk_fab
-     - 286.5 ps
-     - 209.8 ps
-     - 165.7 ps
+     - 288.0 ps
+     - 211.0 ps
+     - 166.7 ps
 
-These are the top's sign-off clock figures in release 1.2 (port-register skew check, functional mode). The
+These are the top's sign-off clock figures in release 1.3 (port-register skew check, functional mode). The
 Liberty views also give the insertion delay as min_clock_tree_path and max_clock_tree_path arcs.
-For clk_core at SS the view gives 714.0 ps as the minimum and 485.7 ps as the maximum of a rising
+For clk_core at SS the view gives 714.5 ps as the minimum and 374.9 ps as the maximum of a rising
 edge, so its maximum lies below its minimum, and the mean arrival above is the figure to use.
 
 Port timing
@@ -272,10 +272,11 @@ Port timing
 
 The budgets below are the external delays that the block is signed off with. They count from the
 mean clock arrival at the top level's own registers, without the partitions' registers, which the
-delivered SDC gives as a -reference_pin on every port delay. In the views of release 1.2 that is
-u_merge.gen_receive[0].u_receive.gen_entry[0].word[11] for clk_core and u_output.m_axis_tdata[102]
-for clk_fab in the functional mode, and blk_ready_q and u_core_reset_sync_fab.u_stage1 in the shift
-mode. The SoC's paths to and from these ports must fit in the
+delivered SDC gives as a -reference_pin on every port delay. In the views of release 1.3 that is
+gen_coder_port[3].cb_data[11] for clk_core and u_output.m_axis_tdata[102] for clk_fab in the
+functional mode, and cb_valid_q[0] and u_core_reset_sync_fab.u_stage1 in the shift mode. The
+views' shift-mode references are chosen with the stock clock-gate views, which leave the gated
+registers untimed in that mode, so they need not lie at the mean that sign-off takes. The SoC's paths to and from these ports must fit in the
 budgets for setup. Every minimum delay is 0 ps, counted from the same arrival.
 
 .. list-table::
@@ -330,11 +331,11 @@ arc. They have no combinational arc from port to port. Every port of rfc_top is 
 from a register of the top or of a partition, and the top holds no SRAM of its own.
 
 The top's sign-off meets setup, hold and recovery in both modes at SS, TT and FF, the ports' paths
-included. In release 1.2 its worst setup is +56.7 ps at SS, its worst hold +2.7 ps at FF between
-two registers of its own (gen_coder_port[0].cb_data[16] into
-u_merge.gen_receive[0].u_receive.gen_entry[3].word[16]), and its worst output hold +52.9 ps at FF,
-at pix_ready. The port registers' clock arrivals lie within 46.0 ps of the mean for clk_core
-(335 registers, at SS) and 20.0 ps for clk_fab (143 registers, at SS), where the functional mode
+included. In release 1.3 its worst setup is +70.4 ps at SS, its worst hold +7.3 ps at FF between
+two registers of its own (gen_coder_port[2].cfg_data[43] into the scan input of
+u_merge.gen_receive[0].u_receive.gen_entry[10].word[50]), and its worst output hold +55.0 ps at
+FF, at pix_ready. The port registers' clock arrivals lie within 57.9 ps of the mean for clk_core
+(335 registers, at SS) and 21.8 ps for clk_fab (143 registers, at SS), where the functional mode
 allows 62.5 ps and 83.35 ps.
 
 Resets

@@ -278,6 +278,28 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 24,616
      - 4,429
      - 77.7% (partitions count as macros)
+   * - 66cbcff, top build in a folder of its own (release 1.2's partitions)
+     - rfc_top
+     - final and GDS (not signed off)
+     - +68.5
+     - 0
+     - +5.7
+     - 0
+     - 0 router
+     - 26,445
+     - 4,561
+     - 77.8% (partitions count as macros)
+   * - 66cbcff, release 1.3, empty-folder build
+     - rfc_top
+     - final and GDS (SIGNOFF PASS)
+     - +70.4
+     - 0
+     - +7.3
+     - 0
+     - 0 router, 0 KLayout
+     - 26,445
+     - 4,561
+     - 77.8% (partitions count as macros)
 
 Records:
 
@@ -320,5 +342,12 @@ Records:
 - Release 1.2 from an empty folder (release-1.2.rst) gives make signoff on a fresh clone of
   commit 58124bb, whose top carries that change, with its sign-off and release runs and own
   scripts.
+- Repeatability of the top's layout (top-repeat.rst) gives the tree-stage steps that differed
+  between two runs from one database, the two causes (mirroring after the threaded hold repair,
+  and the port registers' order) and the stages compared before and after.
+- Hold margin at the top (top-hold.rst) gives the shared receive branches, the global route's
+  hold margin and the strict final swaps, with the trials and the top's figures before and after.
+- Release 1.3 from an empty folder (release-1.3.rst) gives make signoff on a fresh clone of
+  commit 66cbcff, with its sign-off and release runs and own scripts.
 
 The layout pictures of the placed levels are in images/.

@@ -8,72 +8,74 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
-Release 1.2 is commit 58124bb. On a fresh clone of it, in an empty build folder with an empty
-HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions, ended in
-SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco, and passed every one of the
-project's own scripts that it ran (flat timing, scan shift, four-state, SLVT share, idle power,
-final floorplan, review runs, and the jitter, chain, overlap, stall and stall_fab reset runs). The
-release runs on that folder then ended in SIGNOFF PASS at rfc_coder, rfc_frontend,
-rfc_coder_eco and rfc_top (runs/release-1.2.rst). rfc_top_eco is not signed off: its sign-off
-run ends in SIGNOFF OPEN on two 'tool:' rows, and its release run in SIGNOFF FAIL on exactly those
-two checks, with 29 passed: its database is the base top's, which the command refuses to compare with itself in
-its frozen check (tried again with signoff 1.6d in release 1.2's make signoff), and it therefore
-measures no added or moved cells for the eco_cells goal. make's check that the ECO coder's
-abstract and the top's synthesis equal the base's stands in for both. The ECO revision (luma
-adaptation steps) is laid out on the routed base coder with 35 added cells and no moved cell, and
-rfc_coder_eco ends in SIGNOFF PASS with its frozen layers unchanged (runs/eco-layout.rst, run 8).
+Release 1.3 is commit 66cbcff. On a fresh clone of it, in an empty build folder with an empty
+HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions in 12,432 s
+and ended in SIGNOFF PASS at all five configurations: rfc_coder, rfc_frontend, rfc_top,
+rfc_coder_eco and rfc_top_eco. It passed every one of the project's own scripts (flat timing over
+the whole design, scan shift, four-state, SLVT share, idle power, final floorplan, review runs,
+and the jitter, chain, overlap, stall, stall_fab and full reset sweep runs). The release runs on
+that folder ended in SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; those of rfc_top
+and rfc_top_eco had not ended when this was recorded (runs/release-1.3.rst). signoff/pending is empty.
 
-Release 1.2 carries the crossing's write stop on the clk_core synchronizer of rst_fab_n, which
-closes the reset_stall_fab failure that release 1.1's RTL shows (a status record lost when its
-request is taken within about five clk_core cycles after rst_fab_n falls): make reset-stall-fab
-passes 164 of 164 runs in release 1.2's make signoff. The figures below are release 1.2's. Two
-bench runs reach less than review finding R6 and the reset sweep ask for, and stay listed in
-signoff/pending. Timing on paths through the SRAM macros rests on their typical-only views and is
-an estimate.
+The ECO top is built on a database of its own: the routed base top with its four coders bound to
+the ECO coder's abstract, checked in the same session to hold every instance, net, pin, wire and
+via of the base. Its frozen check passes with no cell added or moved (eco_cells 0). The ECO
+revision (luma adaptation steps) is laid out on the routed base coder with 35 added cells and no
+moved cell, and rfc_coder_eco passes with its frozen layers unchanged (runs/eco-layout.rst, run
+8).
+
+The partitions repeat byte for byte from build to build, and have since release 1.1. The top's
+tree stage of release 1.3 does not repeat exactly: the port-register balance takes its registers
+in the timer's order, which follows memory addresses, so two builds of 66cbcff gave +70.4 and
++68.5 ps of routed setup and +6.0 and +5.7 ps of hold. Main sorts those registers (commit
+58ec593), and with that each stage of the top from the tree to the final database repeated byte
+for byte from one database at ten threads, but no release has been built with it yet
+(runs/top-repeat.rst). The figures below are release 1.3's. Timing on paths through the SRAM
+macros rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +56.7 ps (sign-off) | runs/release-1.2.rst |
-| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/release-1.2.rst |
-| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +2.7 ps at FF (sign-off) | runs/release-1.2.rst |
-| flat timing between levels | met | whole design setup +36.7 ps at SS, hold +1.7 ps at FF (func mode) | runs/release-1.2.rst (make flat-timing) |
-| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/release-1.2.rst |
-| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/release-1.2.rst |
+| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +70.4 ps (sign-off) | runs/release-1.3.rst |
+| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/release-1.3.rst |
+| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +7.3 ps at FF (sign-off) | runs/release-1.3.rst |
+| flat timing, whole design | met | setup +36.8 ps at SS, hold +1.7 ps at FF, in both modes, the top's ports included | runs/release-1.3.rst (make flat-timing) |
+| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/release-1.3.rst |
+| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/release-1.3.rst |
 | throughput | 192 cycles a tile | 192 (bench_tile_cycles) | bench run workload |
-| cells | about 112,000 placed | 132,086 placed and routed (over; the specification's size section gives what makes them) | make check-slvt, runs/release-1.2.rst |
-| hold buffers | about five for each macro input | 9,535 over the design (coder 1,723, front end 1,008, top 1,635), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst, the top's final report in release 1.2 |
+| cells | about 112,000 placed | 133,915 placed and routed (over; the specification's size section gives what makes them) | make check-slvt, runs/release-1.3.rst |
+| hold buffers | about five for each macro input | 11,494 over the design (coder 1,723, front end 1,008, top 3,594), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst, runs/top-hold.rst |
 | clock skew in a partition | about 60 ps at SS | coder 45.8 ps, front end 64.6 ps (sign-off clock_skew) | runs/third-pass.rst |
 | SRAM macros | 28 | 28 | |
 | starting utilization | coder 50%, front end 53% | 50.1%, 53.3% | scripts/check_floorplan.tcl |
 | channels between partitions | at most 12 um | 10.01 and 9.92 um | scripts/check_floorplan.tcl |
 | top aspect | about 1.6:1 | 1.64:1 | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt, runs/release-1.2.rst |
-| idle power | at most 15% of full load | 8.9% over the four coders, the front end and the top's own cells (load 31.7 mW, idle 2.8 mW) | scripts/idle_power.py, runs/release-1.2.rst |
-| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/release-1.2.rst |
-| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 46.0 ps clk_core and 20.0 ps clk_fab (sign-off) | runs/release-1.2.rst |
-| ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco) | runs/eco-layout.rst |
+| SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt, runs/release-1.3.rst |
+| idle power | at most 15% of full load | 8.4% over the four coders, the front end and the top's own cells (load 31.6 mW, idle 2.7 mW) | scripts/idle_power.py, runs/release-1.3.rst |
+| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/release-1.3.rst |
+| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 57.9 ps clk_core and 21.8 ps clk_fab (sign-off) | runs/release-1.3.rst |
+| ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco), 0 at the ECO top | runs/eco-layout.rst, runs/release-1.3.rst |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message, and CI checks coverage. Three changes came
 after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs, commit 31d5d30, for
-the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab run. Release 1.2
-is the first release with all three.
+the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab run. Releases
+1.2 and 1.3 carry all three.
 
 ## Releases
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
+| 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top and rfc_top_eco not ended when recorded |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 | 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco stopped, since its 'tool:' rows stay open |
 | 1.0 | c172388 | make in a folder that held the earlier passes | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 
-rfc_top_eco cannot pass a release run while its two 'tool:' rows stay open, so each release goes
-on from the ECO top's database as built, with make's abstract and synthesis equality check
-standing in for those two items. Release 1.0 predates the reset_stall run, whose failure on its RTL
-commit 31d5d30 closed. Release 1.1 predates the reset_stall_fab run, whose failure on its RTL
-commit 2c7a76a closed, and which release 1.2 passes. The test command `.ci/run` passed in CI on
-release 1.2's commit 58124bb (1,006 s), and again on a fresh clone with an empty HOME on commit
-50effe6, which records release 1.2 (1,058 s, exit 0).
+Releases 1.0 to 1.2 built the ECO top's database as a copy of the base top's, which signoff's
+frozen check refused to compare with itself, so rfc_top_eco stayed open on two 'tool:' rows there.
+Release 1.0 predates the reset_stall run, whose failure on its RTL commit 31d5d30 closed. Release
+1.1 predates the reset_stall_fab run, whose failure on its RTL commit 2c7a76a closed. The test
+command `.ci/run` passed on a fresh clone of release 1.3's commit 66cbcff with an empty HOME
+(725 s, exit 0), and in CI on release 1.2's commit 58124bb (1,006 s).
 
 ## Using it
 
