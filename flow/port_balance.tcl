@@ -143,6 +143,27 @@ proc port_balance_offsets {clock} {
   return $offsets
 }
 
+# buffers up the tree from a net that has no load, as far as a net with
+# loads or the stop net; returns how many were removed
+proc port_balance_remove_unloaded {net stop} {
+  set removed 0
+  while {$net ne "NULL" && $net ne $stop && [port_balance_loads $net] == 0} {
+    set buffer [port_balance_driver $net]
+    if {$buffer eq ""} break
+    set next [[$buffer findITerm A] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  return $removed
+}
+
 proc port_balance_late {clock target} {
   set block [ord::get_db_block]
   set branches {}
@@ -192,19 +213,7 @@ proc port_balance_late {clock target} {
     $input connect $upper
 
     # the chain below the new point now drives nothing
-    set net $lower
-    while {$net ne $upper && [port_balance_loads $net] == 0} {
-      set buffer [port_balance_driver $net]
-      set next [[$buffer findITerm A] getNet]
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND}} {
-          $iterm disconnect
-        }
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      set net $next
-    }
+    port_balance_remove_unloaded $lower $upper
     puts [format "%s: port registers %.1f to %.1f ps from the mean, hung above %s" \
       $node_name $earliest $latest $best_name]
   }

@@ -162,22 +162,7 @@ proc shared_gate_branch {coder mean below} {
   # estimated again at once, since these edits leave them stale (EST-0104)
   set removed 0
   foreach net_name [lsort -unique $old_nets] {
-    set net [$block findNet $net_name]
-    while {$net ne "NULL" && [port_balance_loads $net] == 0} {
-      set output [clock_driver_output $net]
-      if {$output eq ""} break
-      set buffer [$output getInst]
-      set next [[$buffer findITerm A] getNet]
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND}} {
-          $iterm disconnect
-        }
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      incr removed
-      set net $next
-    }
+    incr removed [port_balance_remove_unloaded [$block findNet $net_name] NULL]
   }
   estimate_parasitics -placement
 
