@@ -15,7 +15,8 @@ folder, with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set:
 It ended with exit status 0 after 12,432 s, and no build/signoff.failed was written. The partitions' release runs (``make release-rfc_coder``,
 ``make release-rfc_frontend`` and ``make release-rfc_coder_eco``, SIGNOFF_CORES=2 each) started
 once their recorded runs had ended, and the top's (SIGNOFF_CORES=6) once its recorded run had
-ended. All ran in the same folder with the same environment. The machine also ran the trial
+ended, and the ECO top's (SIGNOFF_CORES=6) once the whole make signoff had ended. All ran in the
+same folder with the same environment, and every release run ended in SIGNOFF PASS. The machine also ran the trial
 builds of the two run records above during the build.
 
 Layout
@@ -113,11 +114,11 @@ Sign-off
      - SIGNOFF PASS, 30 checks
    * - rfc_top
      - SIGNOFF PASS, 29 checks
-     - not ended when this was recorded
+     - SIGNOFF PASS, 30 checks (2,747 s)
    * - rfc_top_eco
      - SIGNOFF PASS, 30 checks (frozen 13 of 13 items with no cell added, moved, removed or
        resized and no net rerouted; eco_cells 0)
-     - not ended when this was recorded
+     - SIGNOFF PASS, 31 checks (2,719 s)
 
 Own scripts
 -----------

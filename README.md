@@ -14,8 +14,8 @@ and ended in SIGNOFF PASS at all five configurations: rfc_coder, rfc_frontend, r
 rfc_coder_eco and rfc_top_eco. It passed every one of the project's own scripts (flat timing over
 the whole design, scan shift, four-state, SLVT share, idle power, final floorplan, review runs,
 and the jitter, chain, overlap, stall, stall_fab and full reset sweep runs). The release runs on
-that folder ended in SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; those of rfc_top
-and rfc_top_eco had not ended when this was recorded (runs/release-1.3.rst). signoff/pending is empty.
+that folder then ended in SIGNOFF PASS at all five as well (runs/release-1.3.rst), so both
+revisions are signed off at every level. signoff/pending is empty.
 
 The ECO top is built on a database of its own: the routed base top with its four coders bound to
 the ECO coder's abstract, checked in the same session to hold every instance, net, pin, wire and
@@ -65,7 +65,7 @@ the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
-| 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top and rfc_top_eco not ended when recorded |
+| 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top, rfc_coder_eco and rfc_top_eco |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 | 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco stopped, since its 'tool:' rows stay open |
 | 1.0 | c172388 | make in a folder that held the earlier passes | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
