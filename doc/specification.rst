@@ -62,7 +62,8 @@ Sizing). The cells entries of the sign-off limits (42,000 for the coder, 36,000 
 and 20,000 for the top) are twice the first estimates, and sign-off's size check allows each
 synthesized netlist 1.5 times its entry. The outline goals of the limits hold the areas.
 
-The cells of each level by kind, from scripts/cell_census.tcl on the same routed databases, are:
+The cells of each level by kind, on the same routed databases, are as follows. make cell-classes
+gives the finer classes of a build (run record Cell classes and hold buffers).
 
 .. list-table::
    :header-rows: 1
@@ -672,9 +673,18 @@ second level of gates arrived up to 37 ps before the root gate's own registers, 
 110 ps after the registers, so every macro input needed a chain of hold buffers on top of the
 macros' 50 ps hold time. After the tree is built, each gate whose groups are all early against the
 latest gated group gets delay buffers ahead of its clock pin until it is within 8 ps, and each
-macro's clock buffer is hung higher up the register tree until the macro is clocked about 30 ps
-ahead of the registers' mean. The macro inputs have the setup to spare, and their read paths gain
-the lead. The flow times and repairs with SS, TT and FF loaded together, as sign-off weighs all
+macro's clock buffer is hung higher up the register tree, one net at a time and timed after each
+move, until the macro is clocked the lead ahead of the registers' mean (50 ps in the coder, 30 ps
+in the front end). Timed before the move, the far macros had stayed at the mean. The macro inputs
+have the setup to spare (above 600 ps in the coder), and their read paths gain the lead.
+
+Hold repair uses the kit's hold buffers HB1xp67 to HB4xp67, which the platform's pattern
+\*xp\*_ASAP7\* otherwise bars, so that one cell gives the delay of a chain of BUFx2. They are freed
+for hold repair alone and barred again before any setup, slew or tree repair. On global routing's
+estimate the top repairs hold with a margin for each class of endpoint: the final aim of 5 ps and
+the move that 99.5% of the class made between global routing and extraction in release 1.3,
+which is 3.4 ps at scan inputs and 10.3 ps at data inputs and partition pins. The margins are
+9 ps and 16 ps, and the stage after routing mends the rest. The partitions keep 10 ps. The flow times and repairs with SS, TT and FF loaded together, as sign-off weighs all
 three for the mean arrival that port delays count from.
 clk_fab clocks only the read side of the crossing FIFO and the output registers at the east end of
 the spine.
@@ -682,16 +692,25 @@ the spine.
 Hold repair after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage after detailed routing extracts the routed wires and times them. A hold miss at FF is
-repaired there without moving a cell or a wire: a buffer on the failing path is swapped for a hold
-buffer (HB1xp67 to HB4xp67) of the same threshold flavor that is no wider, and only where the new
-cell adds no metal within 36 nm of any via pad on it or beside it, and each pad still touches its
-pin over at least the same overlap and keeps 18 nm from the cell's other metal. Where no buffer on
-a missing path can be swapped, its capturing register becomes the LVT twin of its cell, whose
-metal is the same and whose hold time is shorter. The swaps aim at +2 ps at FF; the final stage
-fills the sites that a narrower cell frees. A swapped port register changes the partition's
-timing view at that port. Rerouting a few new cells in a routed partition had made the router
-take up the whole block again, and it stopped on pins that were never touched (DRT-1231).
+The stage after detailed routing extracts the routed wires and times hold at FF against the port
+references that sign-off takes at that corner, found in a session with the fast views alone. With
+every corner loaded, a session picks the register nearest the mean at all three at once, and read
+the coder's port paths up to 5 ps better than sign-off does. An endpoint below the aim (+6 ps in a
+partition, +5 ps at the top) first gets a delay cell at its load pin: the smallest hold buffer
+(HB1xp67 to HB4xp67) whose delay at FF covers the miss, placed beside the pin where setup at SS
+keeps 30 ps, with every other cell locked. The nets that changed are routed again in the same
+session, and the result is extracted again. What is left is then repaired without moving a cell
+or a wire: a buffer on the failing path is swapped for a hold buffer of the same threshold flavor
+that is no wider, and only where the new cell adds no metal within 36 nm of any via pad on it or
+beside it, and each pad still touches its pin over at least the same overlap and keeps 18 nm from
+the cell's other metal. Where no buffer on a missing path can be swapped, its capturing register
+becomes the LVT twin of its cell, whose metal is the same. A swap stays only if its endpoint's
+hold improves and the worst hold does not fall below the aim, since an LVT register launches its
+own paths earlier and, at small slews, needs a longer hold time than the RVT cell. The final stage
+fills the sites that a narrower cell frees. A swapped port register changes the partition's timing
+view at that port. The clock nets' double-spacing rule is taken off before the new cells are
+routed, because a new router session reads it as markers against the rails beside the routed
+clock wires.
 
 Timing budgets
 --------------
