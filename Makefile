@@ -61,7 +61,7 @@ inputs_cts = flow/util.tcl flow/corners.tcl flow/cts.tcl flow/clock_skew.tcl flo
 inputs_global_route = flow/util.tcl flow/corners.tcl flow/global_route.tcl flow/long_nets.tcl flow/port_balance.tcl \
   flow/$1/settings.tcl $(wildcard flow/$1/route_balance.tcl flow/$1/port_registers.tcl) $(call constraints,$1)
 inputs_detail_route = flow/util.tcl flow/corners.tcl flow/detail_route.tcl flow/$1/settings.tcl $(call constraints,$1)
-inputs_eco = flow/util.tcl flow/corners.tcl flow/eco.tcl flow/hold_swap.tcl flow/$1/settings.tcl $(call constraints,$1) \
+inputs_eco = flow/util.tcl flow/corners.tcl flow/eco.tcl flow/references.tcl flow/hold_insert.tcl flow/extract.tcl flow/hold_swap.tcl flow/$1/settings.tcl $(call constraints,$1) \
   $(wildcard flow/$1/route_fix.tcl)
 inputs_final = flow/util.tcl flow/corners.tcl flow/final.tcl flow/stream.py flow/$1/settings.tcl $(call constraints,$1) \
   $(if $(filter rfc_top,$1),$(block_layouts))

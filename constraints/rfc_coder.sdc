@@ -5,7 +5,16 @@ set_load 4 [all_outputs]
 if {![info exists abstract_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set outside [at_mean_arrival clk_core]
+# Sign-off takes the register nearest the mean of the one corner that it
+# times, and the flow's hold repair after routing names the fast corner's
+# (port_references, from flow/references.tcl).
+proc port_reference {clock} {
+  if {[info exists ::port_references] && [dict exists $::port_references $clock]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::port_references $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+set outside [port_reference clk_core]
 set_input_delay {*}$outside -max $port_delay [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $port_delay [all_outputs]

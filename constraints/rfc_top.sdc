@@ -6,8 +6,17 @@ set_load 10 [get_ports m_axis_t*]
 if {![info exists abstract_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set core [at_mean_arrival clk_core]
-set fabric [at_mean_arrival clk_fab]
+# Sign-off takes the register nearest the mean of the one corner that it
+# times, and the flow's hold repair after routing names the fast corner's
+# (port_references, from flow/references.tcl).
+proc port_reference {clock} {
+  if {[info exists ::port_references] && [dict exists $::port_references $clock]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::port_references $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core [port_reference clk_core]
+set fabric [port_reference clk_fab]
 
 # pixel stream: the decoder's reconstruction stage is adjacent
 set pixel_inputs [get_ports {pix_valid pix_cfg pix_last pix_data[*]}]

@@ -167,26 +167,35 @@ proc advance_macro_clocks {clock lead} {
     set now [skew_arrival $macro_pin $clock]
     set here [skew_arrival $input $clock]
 
-    # nets up the chain, with the arrival at each
-    set best [$input getNet]
-    set best_error [expr {abs($now - $target)}]
-    set net [$input getNet]
-    while {1} {
-      set driver [port_balance_driver $net]
-      if {$driver eq "" || ![regexp {^(BUF|CKINV)} [[$driver getMaster] getName]]} break
-      set net [[$driver findITerm A] getNet]
-      if {$net eq "NULL"} break
-      set estimate [expr {$now - ($here - [skew_arrival [$driver findITerm A] $clock])}]
-      if {abs($estimate - $target) < $best_error} {
-        set best $net
-        set best_error [expr {abs($estimate - $target)}]
-      }
-      if {$estimate < $target} break
-    }
-    if {$best ne [$input getNet]} {
+    # The macro's buffer is moved up the register tree one net at a time,
+    # and the arrival measured after each move: an estimate from the old
+    # place missed the wire from the new parent to the buffer, so that the
+    # far macros stayed within a few ps of the registers' mean (50 ps late
+    # against a 50 ps lead). The move stops at the first net that clocks the
+    # macro no later than the target, or at a net that is not a buffer's
+    # (a clock gate or the port); of the last two nets the one nearer the
+    # target is kept.
+    set previous [$input getNet]
+    set previous_arrival $now
+    while {$previous_arrival > $target} {
+      set driver [port_balance_driver $previous]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set up [[$driver findITerm A] getNet]
+      if {$up eq "NULL"} break
       $input disconnect
-      $input connect $best
+      $input connect $up
       estimate_parasitics -placement
+      set arrival [skew_arrival $macro_pin $clock]
+      if {$arrival <= $target} {
+        if {$target - $arrival > $previous_arrival - $target} {
+          $input disconnect
+          $input connect $previous
+          estimate_parasitics -placement
+        }
+        break
+      }
+      set previous $up
+      set previous_arrival $arrival
     }
     puts [format "%s: clocked %.1f ps, now %.1f ps, against %.1f ps (the mean less %.1f ps)" \
       [$inst getName] $now [skew_arrival $macro_pin $clock] $target $lead]

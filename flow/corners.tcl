@@ -99,3 +99,18 @@ proc write_corner_timing {stage} {
     -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_paths.txt
   puts [exec cat $reports/$stage.txt]
 }
+
+# The platform's DONT_USE pattern *xp*_ASAP7* bars the kit's hold buffers
+# HB1xp67 to HB4xp67, so that hold repair would build its delay from chains
+# of BUFx2. They are freed for hold repair alone, in RVT, and barred again
+# before any setup, slew or tree repair.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {args} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  set failed [catch {repair_timing -hold {*}$args} message options]
+  set_dont_use $hold_delay_cells
+  if {$failed} {
+    return -options $options $message
+  }
+}

@@ -160,7 +160,7 @@ puts "before repair: setup [format %.1f [corner_slack SS max]] ps at SS, hold [f
 # setup at SS, then hold at both corners; each macro input was planned for
 # about five hold buffers
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold -hold_margin 10 -max_buffer_percent 40
 check_slvt_share
 detailed_placement
 if {![info exists repair_mirroring] || $repair_mirroring} {

@@ -25,17 +25,29 @@ set stream [open $reports/5_3_eco.txt w]
 puts $stream "routed         $misses"
 close $stream
 
-# Hold below the target at FF is repaired by cell swaps, in a session of
-# its own on these parasitics (flow/hold_swap.tcl); otherwise the routed
-# database goes on as it is. A partition keeps 6 ps, since flat timing read
-# hold inside a block 4 to 6 ps worse than the block's own run; the top
-# aims at 2 ps.
-set hold_target [expr {[llength $block_masters] ? 2.0 : 6.0}]
-if {$hold < $hold_target} {
-  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-  exec env HOLD_TARGET=$hold_target $openroad -no_init -exit flow/hold_swap.tcl >@ stdout 2>@ stderr
-} else {
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-  # the copy keeps the routed database's date, which make would take as stale
-  file mtime $build/5_3_eco.odb [clock seconds]
+# Hold below the aim at FF is mended first by delay cells at the load pins
+# and a route of the nets that they changed (flow/hold_insert.tcl), extracted
+# again, and then by cell swaps (flow/hold_swap.tcl), each in a session of
+# its own. Both judge hold against the port references that sign-off takes
+# at FF (flow/references.tcl): with every corner loaded, a session read the
+# coder's port paths 5 ps better than sign-off. A partition keeps 6 ps, since
+# flat timing read hold inside a block 4 to 6 ps worse than the block's own
+# run; the top aims at 5 ps.
+set hold_target [expr {[llength $block_masters] ? 5.0 : 6.0}]
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+proc session {script args} {
+  global openroad
+  exec env {*}$args $openroad -no_init -exit flow/$script.tcl >@ stdout 2>@ stderr
 }
+set routed 5_2_route
+file delete -force $build/5_3_insert.odb
+session references ROUTED=$routed
+session hold_insert ROUTED=$routed REFERENCES=$build/$routed.references HOLD_TARGET=$hold_target
+if {[file exists $build/5_3_insert.odb]} {
+  set routed 5_3_insert
+  session extract ROUTED=$routed
+  session references ROUTED=$routed
+}
+file copy -force $build/$routed.spef $build/5_3_eco.spef
+file copy -force $build/$routed.references $build/5_3_eco.references
+session hold_swap ROUTED=$routed REFERENCES=$build/$routed.references HOLD_TARGET=$hold_target

@@ -38,7 +38,18 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  # A level with margins by endpoint class repairs its data paths first,
+  # with the scan inputs' checks set aside, and then every endpoint at the
+  # scan inputs' margin.
+  if {[info exists route_hold_margins]} {
+    set scan_flops [get_lib_cells */SDF*]
+    set_disable_timing $scan_flops -from CLK -to SI
+    repair_hold -hold_margin [dict get $route_hold_margins data] -max_buffer_percent 40
+    unset_disable_timing $scan_flops -from CLK -to SI
+    repair_hold -hold_margin [dict get $route_hold_margins scan] -max_buffer_percent 40
+  } else {
+    repair_hold -hold_margin $hold_margin -max_buffer_percent 40
+  }
   check_slvt_share
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt

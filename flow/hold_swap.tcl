@@ -17,17 +17,28 @@
 # each of its signal pins must have a via pad on its own metal, or the
 # cell is kept as it is.
 #
-# Parasitics are the ones the eco stage extracted (5_2_route.spef); this
-# session extracts nothing, since extraction drops the router's patches
-# from the database in memory.
+# Every swap is timed and undone unless the hold slack at FF of the
+# endpoint whose path it serves improves and the worst hold at FF stays at
+# or above the lower of its value before the swap and the aim. A register
+# swapped to LVT launches its own paths earlier, and at small slews its hold
+# time in the FF library is longer than the RVT cell's, so it can lose hold.
+#
+# The routed database is the detailed route's, or the one with the eco
+# stage's hold cells (ROUTED), with the parasitics and port references that
+# the eco stage took from it. This session extracts nothing, since
+# extraction drops the router's patches from the database in memory.
 
 source flow/util.tcl
 source flow/corners.tcl
 
-open_corner_stage $build/5_2_route.odb
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_2_route"}]
+open_corner_stage $build/$routed.odb
+if {[info exists ::env(REFERENCES)]} {
+  source $::env(REFERENCES)
+}
 read_tree_constraints func
 foreach corner $flow_corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/$routed.spef
 }
 
 # the least hold slack at FF that the swaps aim for, in ps, from the eco stage
@@ -296,6 +307,11 @@ proc swap_keeping_access {inst} {
   return {}
 }
 
+proc endpoint_hold {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes FF -to $pin] 0]
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
 # buffers on the data path of a path end, from its endpoint back, and the
 # capturing register where the path misses hold
 proc swap_sites {path_end} {
@@ -322,6 +338,7 @@ set setup_before [corner_slack SS max]
 set hold_before [corner_slack FF min]
 set swapped {}
 set refused {}
+set undone 0
 for {set round 1} {$round <= 20} {incr round} {
   set ends [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $hold_target -sort_by_slack]
@@ -329,23 +346,36 @@ for {set round 1} {$round <= 20} {incr round} {
   # names only: a swap leaves the path objects stale
   set paths {}
   foreach path_end $ends {
-    lappend paths [swap_sites $path_end]
+    lappend paths [get_full_name [[$path_end path] pin]] [swap_sites $path_end]
   }
   set changed 0
-  foreach sites $paths {
+  foreach {endpoint sites} $paths {
     foreach name $sites {
       if {[dict exists $swapped $name] || $name in $refused} continue
       set inst [$block findInst $name]
       set old [[$inst getMaster] getName]
+      set endpoint_before [endpoint_hold $endpoint]
+      set worst_before [corner_slack FF min]
       set new [swap_keeping_access $inst]
       if {$new eq {}} {
         lappend refused $name
         continue
       }
+      set endpoint_after [endpoint_hold $endpoint]
+      set worst_after [corner_slack FF min]
+      set reason {}
       if {[corner_slack SS max] < min(0.0, $setup_before)} {
-        puts "swap $name to $new refused: setup at SS would fall below zero"
+        set reason "setup at SS would fall below zero"
+      } elseif {$endpoint_after <= $endpoint_before} {
+        set reason [format "hold at %s would go from %.1f to %.1f ps at FF" $endpoint $endpoint_before $endpoint_after]
+      } elseif {$worst_after < min($worst_before, $hold_target)} {
+        set reason [format "the worst hold at FF would fall from %.1f to %.1f ps" $worst_before $worst_after]
+      }
+      if {$reason ne {}} {
+        puts "swap $name to $new refused: $reason"
         replace_cell $name $old
         lappend refused $name
+        incr undone
         continue
       }
       dict set swapped $name [list $old $new]
@@ -362,8 +392,8 @@ dict for {name masters} $swapped {
   puts "swapped $name [lindex $masters 0] -> [lindex $masters 1]"
 }
 set stream [open $reports/5_3_eco.txt a]
-puts $stream [format "swapped        %d cells (access kept), %d refused" \
-  [dict size $swapped] [llength $refused]]
+puts $stream [format "swapped        %d cells kept, %d undone (setup or hold), %d refused (pin access)" \
+  [dict size $swapped] $undone [expr {[llength $refused] - $undone}]]
 puts $stream [format "after swaps    setup %.1f ps at SS, hold %.1f ps at FF (were %.1f, %.1f)" \
   $setup $hold $setup_before $hold_before]
 close $stream

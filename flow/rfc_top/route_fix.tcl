@@ -5,7 +5,7 @@ source flow/corners.tcl
 open_corner_stage $build/5_3_eco.odb
 read_tree_constraints func
 foreach corner $flow_corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/5_3_eco.spef
 }
 set block [ord::get_db_block]
 
@@ -52,18 +52,16 @@ if {[llength $left]} {
   utl::error FLW 120 "slew still over the limit at [llength $left] pins after the LVT swaps: [lrange $left 0 9]"
 }
 
-# Sign-off read the hold of the worst port path 3.0 ps below this reading
-# (scan_in[23], second pass), since it takes its own register as the mean
-# clock arrival. The top's hold swaps therefore run once more with a target
-# of 5 ps, in a folder of their own on the swapped database, and the stage
-# fails where they fall short of it.
+# The slew swaps can take hold away, so the hold swaps run once more on the
+# swapped database, in a folder of their own and against sign-off's port
+# references at FF, and the stage fails where they fall short of 5 ps.
 set fix $build/route_fix
 file delete -force $fix
 file mkdir $fix
 write_db $fix/5_2_route.odb
-file link -symbolic $fix/5_2_route.spef [file normalize $build/5_2_route.spef]
+file link -symbolic $fix/5_2_route.spef [file normalize $build/5_3_eco.spef]
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-exec env BUILD_DIR=$fix HOLD_TARGET=5.0 HOLD_STRICT=1 $openroad -no_init -exit flow/hold_swap.tcl >@ stdout 2>@ stderr
+exec env BUILD_DIR=$fix REFERENCES=$build/5_3_eco.references HOLD_TARGET=5.0 HOLD_STRICT=1 $openroad -no_init -exit flow/hold_swap.tcl >@ stdout 2>@ stderr
 set source [open $fix/reports/5_3_eco.txt]
 set stream [open $reports/5_3_eco.txt a]
 puts -nonewline $stream [read $source]

@@ -49,9 +49,12 @@ set gate_balance_tolerance 8
 set partition_hold_uncertainty 35
 
 # routing
-# hold margin of the repair on global routing's parasitics, in ps: detailed
-# routing took about 8 ps of hold away, and the final swaps aim at 5
-set route_hold_margin 20
+# Hold margins of the repair on global routing's parasitics, in ps, by
+# endpoint class: the final aim of 5 ps and the move that 99.5% of each
+# class's endpoints made between global routing and the extracted routed
+# database in release 1.3 (scan inputs 3.4 ps, data inputs 10.3 ps). The eco
+# stage mends the rest.
+set route_hold_margins {data 16 scan 9}
 set max_routing_layer M7
 set signal_layers M2-$max_routing_layer
 set clock_layers M4-$max_routing_layer
