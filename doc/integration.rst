@@ -272,12 +272,9 @@ Port timing
 
 The budgets below are the external delays that the block is signed off with. They count from the
 mean clock arrival at the top level's own registers, without the partitions' registers, which the
-delivered SDC gives as a -reference_pin on every port delay. In the views of release 1.3 that is
-gen_coder_port[3].cb_data[11] for clk_core and u_output.m_axis_tdata[102] for clk_fab in the
-functional mode, and cb_valid_q[0] and u_core_reset_sync_fab.u_stage1 in the shift mode. The
-views' shift-mode references are chosen with the stock clock-gate views, which leave the gated
-registers untimed in that mode, so they need not lie at the mean that sign-off takes. The SoC's paths to and from these ports must fit in the
-budgets for setup. Every minimum delay is 0 ps, counted from the same arrival.
+delivered SDC gives as a -reference_pin on every port delay. The SoC's paths to and from these
+ports must fit in the budgets for setup. Every minimum delay is 0 ps, counted from the same
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +322,48 @@ The partitions' chains pass straight through the top, whose share of the period 
 wires, so the scan ports keep a fifth of the period outside. scan_en and test_mode are held
 constant in each mode. The reset inputs are asynchronous and are bounded inside the block by
 set_max_delay of 1.25 ns without clock latency, with no hold check.
+
+The views stage picks each reference register as sign-off does at SS. It reads the extracted
+parasitics before the SDC, and the clock gates' views without the when condition on their GCLK
+fall arc, so that the registers behind a gate count in the shift mode too. The SDCs delivered with
+release 1.3 were written before this change, on wires without parasitics and, in the shift mode,
+with the stock clock-gate views, under which only 343 of the top's 7,193 clk_core registers are
+clocked. Their references therefore lie off the sign-off mean. Rerun on release 1.3's final
+databases, the views stage picks at every level and in each mode the register that release 1.3's
+sign-off picked at SS. The table gives the top's references before and after the change, with the
+clock arrival at SS at each, timed with the parasitics and clock-gate views that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 32 32 18
+
+   * - clock
+     - mode
+     - release 1.3 views
+     - views stage now
+     - mean arrival
+   * - clk_core
+     - func
+     - gen_coder_port[3].cb_data[11], 834.5 ps
+     - u_crossing.gen_entry[15].word[68], 843.6 ps
+     - 843.6 ps
+   * - clk_core
+     - shift
+     - cb_valid_q[0], 775.7 ps
+     - u_crossing.gen_entry[15].word[68], 843.6 ps
+     - 843.6 ps
+   * - clk_fab
+     - func
+     - u_output.m_axis_tdata[102], 291.8 ps
+     - u_output.m_axis_tdata[17], 289.7 ps
+     - 288.0 ps
+   * - clk_fab
+     - shift
+     - u_core_reset_sync_fab.u_stage1, 291.1 ps
+     - u_output.m_axis_tdata[17], 289.7 ps
+     - 288.0 ps
+
+Each name stands for the register's CLK pin.
 
 The timing views carry no driving cell, because write_timing_model would add its delay to every
 arc. They have no combinational arc from port to port. Every port of rfc_top is taken by or driven
