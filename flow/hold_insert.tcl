@@ -35,14 +35,16 @@ proc pin_slack {pin scene side} {
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
-# endpoints below the aim, with what each needs
+# Endpoints below the aim, with what each needs. The port references move
+# once the cells are in, which left port paths of the coder up to 0.7 ps
+# below the aim, so endpoints within 1 ps above it take a cell too.
 set misses {}
 foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max $hold_target -sort_by_slack] {
+    -slack_max [expr {$hold_target + 1.0}] -sort_by_slack] {
   set pin [[$path_end path] pin]
   lappend misses [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
 }
-puts "[llength $misses] endpoints below $hold_target ps of hold at FF"
+puts "[llength $misses] endpoints below [expr {$hold_target + 1.0}] ps of hold at FF"
 if {![llength $misses]} {
   set stream [open $reports/5_3_eco.txt a]
   puts $stream "hold cells     none needed"
@@ -73,7 +75,7 @@ foreach miss $misses {
     continue
   }
   set setup [pin_slack $pin SS max]
-  set need [expr {$hold_target - $slack + 1.0}]
+  set need [expr {$hold_target - $slack + 2.0}]
   set cell {}
   foreach {master fast slow} $delay_cells {
     if {$fast >= $need} {

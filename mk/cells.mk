@@ -22,3 +22,17 @@ cell-classes-fault:
 	else \
 	  grep "no class for misnamed_gate" $(CELL_CLASSES_DIR)/fault/census.log; \
 	fi
+
+.PHONY: level-power
+
+# each level's own power at SS and TT, vectorless, on its final database
+level-power:
+	mkdir -p $(BUILD)/level_power
+	rm -f $(BUILD)/level_power/power.txt
+	for level in $(LEVELS); do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level THREADS=$(THREADS) \
+	    $(OPENROAD) -no_init -exit scripts/level_power.tcl > $(BUILD)/level_power/$$level.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/level_power/$$level.log; exit 1; }; \
+	  grep '^power ' $(BUILD)/level_power/$$level.log >> $(BUILD)/level_power/power.txt || exit 1; \
+	done
+	cat $(BUILD)/level_power/power.txt

@@ -11,6 +11,14 @@ window = "load"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 
+# The design's size. all_levels_cells adds the synthesized logic of the top
+# and of every copy of its partitions, buffers and ties aside: 108,649 in
+# release 1.3, against 133,915 placed cells. The max stands for 125,000
+# placed cells at that ratio.
+[[goal]]
+figure = "all_levels_cells"
+max = 101416
+
 [files]
 synth = "build/rfc_top/1_synth.v"
 odb = "build/rfc_top/6_final.odb"

@@ -4,6 +4,9 @@ set block_masters {}
 set synth_blackboxes {}
 set synth_booth 1
 set abc_period_ps 1250
+# Mapped for area: 14,639 logic cells against 16,555 mapped for delay, and
+# setup at SS after routing +31.5 ps against +36.1 ps.
+set abc_area 1
 
 # floorplan
 # The core is (cells after scan replacement + macros) / 50% of the
@@ -51,10 +54,10 @@ set loop_registers {range_loop {u_range.rng[*}}
 # clock tree
 # gated groups are brought within this of the latest one, in ps
 set gate_balance_tolerance 8
-# Macros are clocked this far ahead of the registers' mean, in ps. At 30 ps
-# the tree stage still added 2,065 hold buffers, 530 of them right at macro
-# inputs, which have the setup to spare.
-set macro_clock_lead 50
+# Macros are clocked this far ahead of the registers' mean, in ps. At 50 ps
+# the macros u_init and u_ob still took a hold buffer on each input; their
+# inputs have over 600 ps of setup to spare.
+set macro_clock_lead 75
 
 # routing
 set max_routing_layer M6
