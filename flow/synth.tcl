@@ -65,10 +65,7 @@ setundef -zero
 # gates
 set abc_script $build/abc.script
 set stream [open $abc_script w]
-# A level with abc_area set is mapped for area, with fewer and larger gates;
-# its timing is then closed by the repairs in layout.
-set abc_map [expr {[info exists abc_area] && $abc_area ? "map -a" : "map -B 0.9"}]
-puts $stream [join [list strash dch $abc_map topo "stime -c" "buffer -c" "upsize -c" "dnsize -c"] "\n"]
+puts $stream [join {strash dch "map -B 0.9" topo "stime -c" "buffer -c" "upsize -c" "dnsize -c"} "\n"]
 close $stream
 set abc_constraints $build/abc.constr
 set stream [open $abc_constraints w]

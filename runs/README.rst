@@ -349,5 +349,10 @@ Records:
   hold margin and the strict final swaps, with the trials and the top's figures before and after.
 - Release 1.3 from an empty folder (release-1.3.rst) gives make signoff on a fresh clone of
   commit 66cbcff, with its sign-off and release runs and own scripts.
+- Cell classes and hold buffers (cell-classes.rst) gives release 1.3's placed cells by class,
+  level, copy and unit, and the trace of its hold buffers to the loads and launches that need them.
+- Hold buffers at their causes (hold-recovery.rst) gives the trials of the kit's delay cells, the
+  macro clocks' lead, the top's margins by endpoint class, the mending after routing against
+  sign-off's port references and the swaps that are kept only when they help.
 
 The layout pictures of the placed levels are in images/.

@@ -4,9 +4,6 @@ set block_masters {}
 set synth_blackboxes {}
 set synth_booth 1
 set abc_period_ps 1250
-# Mapped for area: 14,639 logic cells against 16,555 mapped for delay, and
-# setup at SS after routing +31.5 ps against +36.1 ps.
-set abc_area 1
 
 # floorplan
 # The core is (cells after scan replacement + macros) / 50% of the
