@@ -77,6 +77,37 @@ Release 1.0 predates the reset_stall run, whose failure on its RTL commit 31d5d3
 command `.ci/run` passed on a fresh clone of release 1.3's commit 66cbcff with an empty HOME
 (725 s, exit 0), and in CI on release 1.2's commit 58124bb (1,006 s).
 
+## Open items
+
+- rfc_top:goals:all_levels_cells stands in signoff/pending at 108,649 against a max of 101,416
+  (the figure that stands for 125,000 placed cells). It counts synthesized logic only, so the
+  buffers removed in layout leave it as it was, and the coder mapped for area, which met it, broke
+  the ECO coder's route on the frozen layers (runs/hold-recovery.rst, signoff/pending).
+- Release 1.4 has not been built. Main carries the hold recovery of runs/hold-recovery.rst; the
+  top's second build from one commit, to compare two 6_final.odb, is part of that release.
+- The front end's blk_data inputs keep about two hold buffers a bit, since their budget counts
+  from the mean clock arrival with no clock-to-output delay of the top's launching registers.
+- The top's tree stage still repairs hold with one margin of 10 ps on placement parasitics, and
+  the partitions' global route with one of 10 ps.
+- Hold cells after routing are chosen from Liberty delays at a light load, and their new nets have
+  no parasitics until the stage extracts again. Their route runs the router over the whole level
+  (about ten minutes on a partition), with the clock nets' double-spacing rule taken off in the
+  database.
+- A hold swap is kept only if its own endpoint improves. A kept LVT capture register can still
+  take hold from other endpoints above the worst; no guard on the summed shortfall exists, which
+  matters only if LVT capture swaps are widened beyond paths below zero.
+- Threshold recovery and downsizing (repair_timing -recover_power) on paths with slack beyond the
+  margins was not tried.
+- The partitions keep their mirroring after the threaded hold repair, which made the top's tree
+  differ from run to run; they have repeated byte for byte in every build so far.
+- Flat timing names paths inside the partitions only through the whole design's worst, and leaves
+  recovery, removal and gating checks to sign-off.
+- make reset-sweep covers resets of clk_core alone; the ECO revision's sweep keeps a stride of 13.
+- The chain, overlap, stall and stall_fab vectors are not in the bench that the mutants run, and
+  the mutants listed in the verification plan survive.
+- flow/eco_top.tcl reads the ECO coder's abstract with OpenROAD's internal ord::read_lef_cmd; its
+  comparison with the base top guards one file, and its fault covers instances and signal wires.
+
 ## Using it
 
 `make ci` is the test command. It runs the reference model's tests, `signoff run --only
@@ -93,7 +124,8 @@ unchanged. `make handoff` writes every level of
 both revisions into build/handoff/base and build/handoff/eco (database, GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the SDC of each mode, with a manifest). `make signoff` does all of that,
 runs `signoff` on the three base levels and both ECO levels, and runs the project's own scripts
-(flat timing, scan shift, four-state reset, SLVT share, idle power, the final floorplan check, the
+(flat timing, scan shift, four-state reset, SLVT share, the cell census by class, idle power, the
+final floorplan check, the
 jitter, chain, overlap, stall and stall_fab reset runs, the reset sweep at every clk_core cycle
 and the review runs). In a parallel make (`make -j3 signoff`)
 each level's sign-off starts once its views are built, a top's after its partitions' runs, and the
@@ -102,7 +134,7 @@ build/signoff.failed and fails the target after the rest have run. `make signoff
 SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv, and `make release` then runs
 `signoff run --release` on every configuration. Each level's layout stages run at a pinned thread
 count (THREADS_rfc_coder and THREADS_rfc_frontend 7, THREADS_rfc_top 10), since a layout repeats
-exactly only at a fixed count. It takes hours and runs outside CI. `make cases` and `make eco-cases`
+exactly only at a fixed count. It takes hours and runs outside CI. `make level-power` gives each level's power and leakage at SS and TT. `make cases` and `make eco-cases`
 regenerate the bench's vectors from the model. doc/integration.rst is for the SoC's integration.
 
 The project needs the machine's `signoff` command (its sign-off), Yosys with read_slang, OpenROAD
