@@ -56,7 +56,7 @@ inputs_pdn = flow/util.tcl flow/pdn.tcl flow/$1/settings.tcl flow/partition_grid
 inputs_global_place = flow/util.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/$1/settings.tcl $(call constraints,$1)
 inputs_detail_place = flow/util.tcl flow/detail_place.tcl flow/timing_reports.tcl flow/$1/settings.tcl $(call constraints,$1)
 inputs_image = flow/util.tcl flow/image.tcl
-inputs_views = flow/util.tcl flow/corners.tcl flow/views.tcl flow/view_constraints.tcl flow/$1/settings.tcl $(call constraints,$1)
+inputs_views = flow/util.tcl flow/corners.tcl flow/views.tcl flow/view_constraints.tcl flow/gate_views.tcl flow/$1/settings.tcl $(call constraints,$1)
 inputs_cts = flow/util.tcl flow/corners.tcl flow/cts.tcl flow/clock_skew.tcl flow/port_balance.tcl flow/$1/settings.tcl $(wildcard flow/$1/clock_balance.tcl flow/$1/port_registers.tcl) $(call constraints,$1)
 inputs_global_route = flow/util.tcl flow/corners.tcl flow/global_route.tcl flow/long_nets.tcl flow/port_balance.tcl \
   flow/$1/settings.tcl $(wildcard flow/$1/route_balance.tcl flow/$1/port_registers.tcl) $(call constraints,$1)

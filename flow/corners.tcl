@@ -114,3 +114,18 @@ proc repair_hold {args} {
     return -options $options $message
   }
 }
+
+# violations left by the router, one marker a line of its report
+proc router_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $stream
+  }
+  return $violations
+}

@@ -18,17 +18,7 @@ for {set round 1} {$round <= 3 && $antenna_nets} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/5_2_antennas.rpt]
 }
 
-# violations left by the router, one marker a line of the report
-set violations 0
-if {[file exists $reports/5_2_route_drc.rpt]} {
-  set stream [open $reports/5_2_route_drc.rpt]
-  foreach line [split [read $stream] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $stream
-}
+set violations [router_violations $reports/5_2_route_drc.rpt]
 
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {

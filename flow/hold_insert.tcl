@@ -124,16 +124,7 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $reports/5_3_insert_congestion.rpt
 detailed_route -output_drc $reports/5_3_insert_drc.rpt -output_maze $build/5_3_insert_maze.log -verbose 1
 
-set violations 0
-if {[file exists $reports/5_3_insert_drc.rpt]} {
-  set stream [open $reports/5_3_insert_drc.rpt]
-  foreach line [split [read $stream] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $stream
-}
+set violations [router_violations $reports/5_3_insert_drc.rpt]
 if {$violations} {
   utl::error FLW 84 "$violations routing violations after the hold cells' route"
 }

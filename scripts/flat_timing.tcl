@@ -8,30 +8,11 @@ set sram_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256}
 file mkdir $out
 
 # one corner a session, as sign-off times them
-# The kit's clock gate views put a when condition on the GCLK fall arc, and
-# OpenSTA then passes no rising edge through a gate whose ENA or SE is held
-# at 1. In the shift mode every register behind a gate went untimed, so the
-# views are read without that condition, as sign-off reads them.
-file mkdir $out/liberty
-foreach flavor {RVT LVT SLVT} {
-  foreach file {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-    SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $file $flavor $corner]
-  }
-  set name asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
-  set stream [open $platform/lib/NLDM/$name]
-  set text [read $stream]
-  close $stream
-  set gates [regexp -all {\n\s*cell \(ICG} $text]
-  set conditions [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-  if {$gates == 0 || $conditions != $gates} {
-    puts "error: $name has $gates clock gates and $conditions conditional GCLK arcs"
-    exit 1
-  }
-  set stream [open $out/liberty/$name w]
-  puts -nonewline $stream $text
-  close $stream
-  read_liberty $out/liberty/$name
+source flow/gate_views.tcl
+set problem [read_ungated_cell_views $platform $corner $out/liberty]
+if {$problem ne ""} {
+  puts "error: $problem"
+  exit 1
 }
 foreach master $sram_masters {
   read_liberty $platform/lib/NLDM/$master.lib
