@@ -15,13 +15,15 @@ foreach inst [$block getInsts] {
 }
 
 # Setup is repaired by threshold swaps alone, which the resizer chooses
-# here. It reports each swap to the global router, which crashes unless its
+# here, with a margin of 12 ps: the patch sits on the adaptation loop, which
+# keeps at least +6.3 ps at sign-off, and a margin of 5 ps left +5.6 ps on
+# the base with the hold cells. It reports each swap to the global router, which crashes unless its
 # incremental mode is on, and that mode then strips the detailed wires of
 # every net on a swapped cell. This session therefore saves no database: it
 # writes the swaps, and flow/eco_swap.tcl makes them on the routed database.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -sequence vt_swap -setup_margin 12 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
 set stream [open $build/eco_swaps.tcl w]

@@ -10,6 +10,15 @@ window = "load"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 
+# margins kept at sign-off, over both modes and every corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 [files]
 synth = "build/rfc_coder/1_synth.v"
 odb = "build/rfc_coder/6_final.odb"

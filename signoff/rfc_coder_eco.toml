@@ -10,6 +10,16 @@ window = "load"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 
+# margins kept at sign-off, over both modes and every corner; for setup,
+# the patch sits on the adaptation loop, which keeps release 1.3's +6.3 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0063
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # The synthesized netlist is the patched RTL's. The final database and GDS
 # are those of the ECO stage, which works on the routed base coder.
 [files]

@@ -19,6 +19,15 @@ to_ns = "${window}_end_ns"
 figure = "all_levels_cells"
 max = 101416
 
+# margins kept at sign-off, over both modes and every corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 [files]
 synth = "build/rfc_top/1_synth.v"
 odb = "build/rfc_top/6_final.odb"

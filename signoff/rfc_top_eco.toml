@@ -11,6 +11,15 @@ window = "load"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 
+# margins kept at sign-off, over both modes and every corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # The synthesized netlist is the patched RTL's, with the partitions as black
 # boxes. The final database is the routed base top's with its four coders
 # bound to the ECO coder's abstract, and the GDS is the base top's DEF
