@@ -466,6 +466,86 @@ foreach entry $eco_wires {
     encode_wire $net $ops
   }
 }
+# A landing that the route reached with a via from M3 and at most a stub of
+# M4 falls short of M4's minimum area, which sign-off marked (Min_Area): the
+# M4 metal joined to the landing, along its track, is measured from the
+# net's wire, and a landing short of the area gets a strip of M4 as long as
+# the area needs, centred on that metal.
+set m4 [$tech findLayer M4]
+set width [$m4 getWidth]
+set units [$tech getDbUnitsPerMicron]
+set strip_half [expr {int(ceil([$m4 getArea] * $units * $units / $width / 2.0)) + 2}]
+set strips 0
+foreach landing $landings {
+  lassign $landing net_name low y_min high y_max
+  set y [expr {($y_min + $y_max) / 2}]
+  set net [$block findNet $net_name]
+  set pieces {}
+  set layer ""
+  set previous {}
+  foreach op [wire_ops [$net getWire]] {
+    switch -- [lindex $op 0] {
+      path - junction {
+        set layer [lindex $op [expr {[lindex $op 0] eq "path" ? 1 : 2}]]
+        set previous {}
+      }
+      point {
+        set extension [expr {[llength $op] == 5 ? [lindex $op 4] : $width / 2}]
+        set current [list [lindex $op 2] [lindex $op 3] $extension]
+        if {$layer eq "M4" && [llength $previous] && [lindex $previous 1] == $y && [lindex $current 1] == $y} {
+          lassign $previous x0 y0 e0
+          lassign $current x1 y1 e1
+          if {$x0 <= $x1} {
+            lappend pieces [list [expr {$x0 - $e0}] [expr {$x1 + $e1}]]
+          } else {
+            lappend pieces [list [expr {$x1 - $e1}] [expr {$x0 + $e0}]]
+          }
+        }
+        set previous $current
+      }
+      tech_via {
+        set via [$tech findVia [lindex $op 2]]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {[llength $previous] && [lindex $previous 1] == $y && "M4" in [list $bottom $top]} {
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M4"} {
+              lappend pieces [list [expr {[lindex $previous 0] + [$box xMin]}] [expr {[lindex $previous 0] + [$box xMax]}]]
+            }
+          }
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+      via {
+        set layer ""
+        set previous {}
+      }
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach piece $pieces {
+      lassign $piece piece_low piece_high
+      if {$piece_high >= $low && $piece_low <= $high && ($piece_low < $low || $piece_high > $high)} {
+        set low [expr {min($low, $piece_low)}]
+        set high [expr {max($high, $piece_high)}]
+        set grown 1
+      }
+    }
+  }
+  if {($high - $low) * $width >= [$m4 getArea] * $units * $units} continue
+  set x [expr {($low + $high) / 2}]
+  set ops [wire_ops [$net getWire]]
+  lappend ops [list path M4 ROUTED] [list point 0 $x $y] \
+    [list rect [expr {-$strip_half}] [expr {$y_min - $y}] $strip_half [expr {$y_max - $y}]]
+  odb::dbWire_destroy [$net getWire]
+  encode_wire $net $ops
+  puts "landing of $net_name at $x $y: M4 of [expr {$high - $low}] nm along the track, strip added"
+  incr strips
+}
+report_line "landings      [llength $landings] on M4, $strips of them short of M4's minimum area and given a strip"
+
 report_line "ripped up      [llength $ripped] other nets routed again by the router: [lrange $ripped 0 19]"
 if {[llength $ripped_frozen]} {
   utl::error FLW 116 "the ECO route changed nets wired on $frozen_layers in the base: $ripped_frozen"

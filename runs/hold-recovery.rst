@@ -247,6 +247,57 @@ figure. Three attempts were made:
 
 The coder stays mapped for delay, and the goal stands in signoff/pending at 108,649.
 
+Build of commit adbe8b2
+-----------------------
+
+make -j3 signoff ran on a fresh clone of commit adbe8b2 in an empty folder with an empty HOME,
+without --record, so each run's record check failed against release 1.3's figures in
+runs/signoff.csv, as it must where the layout changed. The sign-off runs gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - level
+     - placed cells
+     - hold buffers
+     - setup at SS
+     - hold at FF
+     - port skew
+     - other checks
+   * - rfc_coder
+     - 18,970 (20,514)
+     - 179 (1,723)
+     - +32.2 ps
+     - +5.7 ps
+     - 30.9 ps
+     - all passed
+   * - rfc_frontend
+     - 24,810 (25,414)
+     - 404 (1,008)
+     - +62.8 ps
+     - +7.7 ps
+     - 45.0 ps
+     - all passed
+   * - rfc_coder_eco
+     - 19,005
+     - 
+     - +5.6 ps
+     - +5.8 ps
+     - 
+     - routing: one Min_Area marker on M4
+
+Release 1.3's figures are in parentheses. The eco stage put 39 hold cells into the coder and 7
+into the front end. The ECO coder's threshold swaps stopped at their margin of 5 ps, which left
++5.6 ps against release 1.3's +6.3 ps; with a margin of 12 ps the same patch read +13.5 ps on that
+base. Its routing marker lies on a landing where the route reached a kept M5 wire's via with a via
+from M3 and no M4 wire of its own, so that the two enclosures there fall short of M4's minimum
+area. Strips of M4 at every landing, given to the route as the pins, blocked a clock net
+(DRT-0255). The ECO stage now measures, after the route, the M4 metal joined to each landing
+along its track, and adds a strip of M4 of the minimum area only where that metal falls short.
+Rerun on the same base at seven threads, the route came out as before and the stage added one
+strip, at the marked landing, where 70 nm of M4 stood.
+
 Not done
 --------
 
