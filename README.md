@@ -33,6 +33,18 @@ for byte from one database at ten threads, but no release has been built with it
 (runs/top-repeat.rst). The figures below are release 1.3's. Timing on paths through the SRAM
 macros rests on their typical-only views and is an estimate.
 
+Main has since taken hold buffers back at their causes (runs/hold-recovery.rst): the kit's hold
+cells HB1xp67 to HB4xp67 serve hold repair, the coder's SRAMs are clocked 75 ps ahead of its
+registers, the top's global route repairs hold with a margin for each class of endpoint, and the
+stage after routing mends what is left with delay cells and swaps, judged against the port
+references that sign-off takes at FF. The margins of setup +25 ps and hold +5 ps (the ECO coder's
+setup +6.3 ps) are now goals of every sign-off configuration. In a make signoff of commit adbe8b2
+from an empty folder the coder placed 18,970 cells with 179 hold buffers (setup +32.2 ps, hold
++5.7 ps at sign-off) and the front end 24,810 with 404 (+62.8 ps, +7.7 ps); a trial of the top on the
+partitions of an earlier trial placed 23,809 cells with 924 hold buffers (+40.7 ps, +5.3 ps in a
+sign-off run of the timing groups). The design's all_levels_cells
+goal stays open (signoff/pending). Release 1.4 has not been built from main yet.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +70.4 ps (sign-off) | runs/release-1.3.rst |
