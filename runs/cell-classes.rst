@@ -418,7 +418,53 @@ Unchecked
 - The hold trace counts buffers by the pins that their cones reach, not by the pin whose hold
   check each buffer repairs.
 
-Release 1.4
------------
+Build of commit adbe8b2
+-----------------------
 
-Not run yet.
+The census on the final databases of make signoff on a fresh clone of commit adbe8b2, in an empty
+folder (run record Hold buffers at their causes), per copy and for the whole design:
+
+.. code-block:: text
+
+   class                                           rfc_coder x4 rfc_frontend x1      rfc_top x1     design   area (um2)
+   functional logic                                      13,878          17,104          12,280     84,896       7839.6
+   registers and clock gates                              2,511           5,300           7,447     22,791       8292.7
+   clock-tree buffers and inverters                         383             802           1,362      3,696        746.2
+   repair: setup, slew and fanout buffers                 1,779           1,171           1,405      9,692        953.2
+   repair: hold buffers                                     179             404             874      1,994        196.2
+   repair: resized or threshold-swapped logic               166              28             272        964         91.4
+   repair, all                                            2,124           1,603           2,551     12,650       1240.8
+   tie cells                                                  2               1              88         97          4.2
+   spares                                                    72               0               0        288         29.5
+   placed total                                          18,970          24,810          23,728    124,418      18153.1
+
+Against release 1.3 the whole design lost 9,500 hold buffers (11,494 to 1,994, 837.7 to 196.2
+um2) and placed 124,418 cells against 133,915. The other classes moved by a few tens of cells,
+with the partitions' synthesis unchanged. make level-power on the same databases, vectorless at
+the tool's default activity, against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS total (mW)
+     - SS leakage (mW)
+     - TT total (mW)
+     - TT leakage (mW)
+   * - rfc_coder
+     - 44.18 (44.55)
+     - 0.809 (0.808)
+     - 49.55 (50.06)
+     - 0.777 (0.776)
+   * - rfc_frontend
+     - 44.15 (44.19)
+     - 0.561 (0.562)
+     - 51.31 (51.36)
+     - 0.519 (0.519)
+   * - rfc_top
+     - 9.34 (9.51)
+     - 0.061 (0.065)
+     - 11.77 (11.98)
+     - 0.0043 (0.0045)
+
+Most of each partition's leakage is the SRAMs' own. Release 1.4 has not been built.
