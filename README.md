@@ -40,9 +40,9 @@ stage after routing mends what is left with delay cells and swaps, judged agains
 references that sign-off takes at FF. The margins of setup +25 ps and hold +5 ps (the ECO coder's
 setup +6.3 ps) are now goals of every sign-off configuration. In a make signoff of commit adbe8b2
 from an empty folder the coder placed 18,970 cells with 179 hold buffers (setup +32.2 ps, hold
-+5.7 ps at sign-off) and the front end 24,810 with 404 (+62.8 ps, +7.7 ps); a trial of the top on the
-partitions of an earlier trial placed 23,809 cells with 924 hold buffers (+40.7 ps, +5.3 ps in a
-sign-off run of the timing groups). The design's all_levels_cells
++5.7 ps at sign-off) and the front end 24,810 with 404 (+62.8 ps, +7.7 ps); the top placed
+23,728 cells with 874 hold buffers (+44.2 ps and +6.8 ps in the flow), 124,418 placed cells over
+the design against 133,915 (runs/cell-classes.rst). The design's all_levels_cells
 goal stays open (signoff/pending). Release 1.4 has not been built from main yet.
 
 | target | specification | measured | run |
