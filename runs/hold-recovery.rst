@@ -279,6 +279,13 @@ runs/signoff.csv, as it must where the layout changed. The sign-off runs gave:
      - +7.7 ps
      - 45.0 ps
      - all passed
+   * - rfc_top
+     - 23,728 (26,445)
+     - 874 (3,594)
+     - +44.2 ps
+     - +6.8 ps
+     - 
+     - see below
    * - rfc_coder_eco
      - 19,005
      - 
@@ -287,7 +294,9 @@ runs/signoff.csv, as it must where the layout changed. The sign-off runs gave:
      - 
      - routing: one Min_Area marker on M4
 
-Release 1.3's figures are in parentheses. The eco stage put 39 hold cells into the coder and 7
+Release 1.3's figures are in parentheses. The top's figures are the worst slacks of the timing
+reports that its sign-off run wrote, in both modes at SS, TT and FF; the run was still in its DRC
+when this record was written, so its verdict and other checks are not given here. The eco stage put 39 hold cells into the coder and 7
 into the front end. The ECO coder's threshold swaps stopped at their margin of 5 ps, which left
 +5.6 ps against release 1.3's +6.3 ps; with a margin of 12 ps the same patch read +13.5 ps on that
 base. Its routing marker lies on a landing where the route reached a kept M5 wire's via with a via

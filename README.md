@@ -41,7 +41,7 @@ references that sign-off takes at FF. The margins of setup +25 ps and hold +5 ps
 setup +6.3 ps) are now goals of every sign-off configuration. In a make signoff of commit adbe8b2
 from an empty folder the coder placed 18,970 cells with 179 hold buffers (setup +32.2 ps, hold
 +5.7 ps at sign-off) and the front end 24,810 with 404 (+62.8 ps, +7.7 ps); the top placed
-23,728 cells with 874 hold buffers (+44.2 ps and +6.8 ps in the flow), 124,418 placed cells over
+23,728 cells with 874 hold buffers (+44.2 ps and +6.8 ps in its sign-off run's timing reports), 124,418 placed cells over
 the design against 133,915 (runs/cell-classes.rst). The design's all_levels_cells
 goal stays open (signoff/pending). Release 1.4 has not been built from main yet.
 
