@@ -300,6 +300,50 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 26,445
      - 4,561
      - 77.8% (partitions count as macros)
+   * - cc32cf5, release 1.4, empty-folder build
+     - rfc_coder
+     - final and GDS (SIGNOFF PASS)
+     - +32.2
+     - 0
+     - +5.7
+     - 0
+     - 0 router, 0 KLayout
+     - 18,970
+     - 2,471
+     - 52.2%
+   * - cc32cf5, release 1.4, empty-folder build
+     - rfc_frontend
+     - final and GDS (SIGNOFF PASS)
+     - +62.8
+     - 0
+     - +7.7
+     - 0
+     - 0 router, 0 KLayout
+     - 24,810
+     - 3,882
+     - 56.6%
+   * - cc32cf5, release 1.4, empty-folder build
+     - rfc_top
+     - final and GDS (SIGNOFF OPEN on the pending goal)
+     - +44.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router, 0 KLayout
+     - 23,728
+     - 4,387
+     - 77.6% (partitions count as macros)
+   * - cc32cf5, top build in a folder of its own (release 1.4's partitions)
+     - rfc_top
+     - final and GDS (not signed off; byte for byte the release's)
+     - +44.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router
+     - 23,728
+     - 4,387
+     - 77.6% (partitions count as macros)
 
 Records:
 
@@ -354,5 +398,8 @@ Records:
 - Hold buffers at their causes (hold-recovery.rst) gives the trials of the kit's delay cells, the
   macro clocks' lead, the top's margins by endpoint class, the mending after routing against
   sign-off's port references and the swaps that are kept only when they help.
+- Release 1.4 from an empty folder (release-1.4.rst) gives make signoff on a fresh clone of
+  commit cc32cf5, with its sign-off and release runs, own scripts, the cell classes and power of
+  releases 1.3 and 1.4 side by side, the margins and the top's second build.
 
 The layout pictures of the placed levels are in images/.

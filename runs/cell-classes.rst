@@ -467,4 +467,13 @@ the tool's default activity, against release 1.3's:
      - 11.77 (11.98)
      - 0.0043 (0.0045)
 
-Most of each partition's leakage is the SRAMs' own. Release 1.4 has not been built.
+Most of each partition's leakage is the SRAMs' own.
+
+Release 1.4
+-----------
+
+The census that make signoff ran on release 1.4 (commit cc32cf5, run record Release 1.4 from an
+empty folder) gave the table above line for line, since the release's coder, front end and top
+databases are byte for byte those of the build of commit adbe8b2; make level-power on the
+release's databases gave the figures above as well. The side-by-side table of releases 1.3 and
+1.4 is in that run record.

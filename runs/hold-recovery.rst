@@ -295,8 +295,12 @@ runs/signoff.csv, as it must where the layout changed. The sign-off runs gave:
      - routing: one Min_Area marker on M4
 
 Release 1.3's figures are in parentheses. The top's figures are the worst slacks of the timing
-reports that its sign-off run wrote, in both modes at SS, TT and FF; the run was still in its DRC
-when this record was written, so its verdict and other checks are not given here. The eco stage put 39 hold cells into the coder and 7
+reports that its sign-off run wrote, in both modes at SS, TT and FF; that run was still in its DRC
+when the build's session ended. A later ``signoff run signoff/rfc_top.toml --only`` of the
+structure, equiv, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals checks on the same
+database passed all but goals (DRC 5,623 s at three cores); goals measured no all_levels_cells
+and no bench figures, whose checks that run left out. The eco stage put 39 hold cells into the coder and 7
 into the front end. The ECO coder's threshold swaps stopped at their margin of 5 ps, which left
 +5.6 ps against release 1.3's +6.3 ps; with a margin of 12 ps the same patch read +13.5 ps on that
 base. Its routing marker lies on a landing where the route reached a kept M5 wire's via with a via

@@ -8,14 +8,25 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
-Release 1.3 is commit 66cbcff. On a fresh clone of it, in an empty build folder with an empty
-HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions in 12,432 s
-and ended in SIGNOFF PASS at all five configurations: rfc_coder, rfc_frontend, rfc_top,
-rfc_coder_eco and rfc_top_eco. It passed every one of the project's own scripts (flat timing over
-the whole design, scan shift, four-state, SLVT share, idle power, final floorplan, review runs,
-and the jitter, chain, overlap, stall, stall_fab and full reset sweep runs). The release runs on
-that folder then ended in SIGNOFF PASS at all five as well (runs/release-1.3.rst), so both
-revisions are signed off at every level. signoff/pending is empty.
+Release 1.4 is commit cc32cf5. On a fresh clone of it, in an empty build folder with an empty
+HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions in 18,371 s
+and ended with exit status 0: SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and
+rfc_top_eco, and SIGNOFF OPEN at rfc_top, whose one open item is the design-size goal
+all_levels_cells of signoff/pending (108,649 against at most 101,416). Every one of the project's
+own scripts passed (flat timing over the whole design, scan shift, four-state, SLVT share, idle
+power, the cell census by class, final floorplan, review runs, and the jitter, chain, overlap,
+stall, stall_fab and full reset sweep runs). The release runs ended in SIGNOFF PASS at rfc_coder,
+rfc_frontend and rfc_coder_eco; the release runs of rfc_top and rfc_top_eco started once the make had ended and had not ended when this was written (runs/release-1.4.rst).
+
+Release 1.4 takes hold buffers back at their causes (runs/hold-recovery.rst): the kit's hold cells
+HB1xp67 to HB4xp67 serve hold repair alone, the coder's SRAMs are clocked 75 ps ahead of its
+registers, the top's global route repairs hold with a margin for each class of endpoint, and the
+stage after routing mends what is left with delay cells and swaps, judged against the port
+references that sign-off takes at FF. The design places 124,418 cells against release 1.3's
+133,915, with 1,994 hold buffers against 11,494 (coder 179 a copy, front end 404, top 874), at
+power within 2% of release 1.3's at every level (runs/cell-classes.rst, runs/release-1.4.rst).
+The margins of setup +25 ps at SS and hold +5 ps at FF (the ECO coder's setup +6.3 ps) are goals
+of every sign-off configuration, and every configuration meets them.
 
 The ECO top is built on a database of its own: the routed base top with its four coders bound to
 the ECO coder's abstract, checked in the same session to hold every instance, net, pin, wire and
@@ -24,59 +35,45 @@ revision (luma adaptation steps) is laid out on the routed base coder with 35 ad
 moved cell, and rfc_coder_eco passes with its frozen layers unchanged (runs/eco-layout.rst, run
 8).
 
-The partitions repeat byte for byte from build to build, and have since release 1.1. The top's
-tree stage of release 1.3 does not repeat exactly: the port-register balance takes its registers
-in the timer's order, which follows memory addresses, so two builds of 66cbcff gave +70.4 and
-+68.5 ps of routed setup and +6.0 and +5.7 ps of hold. Main sorts those registers (commit
-58ec593), and with that each stage of the top from the tree to the final database repeated byte
-for byte from one database at ten threads, but no release has been built with it yet
-(runs/top-repeat.rst). The figures below are release 1.3's. Timing on paths through the SRAM
-macros rests on their typical-only views and is an estimate.
-
-Main has since taken hold buffers back at their causes (runs/hold-recovery.rst): the kit's hold
-cells HB1xp67 to HB4xp67 serve hold repair, the coder's SRAMs are clocked 75 ps ahead of its
-registers, the top's global route repairs hold with a margin for each class of endpoint, and the
-stage after routing mends what is left with delay cells and swaps, judged against the port
-references that sign-off takes at FF. The margins of setup +25 ps and hold +5 ps (the ECO coder's
-setup +6.3 ps) are now goals of every sign-off configuration. In a make signoff of commit adbe8b2
-from an empty folder the coder placed 18,970 cells with 179 hold buffers (setup +32.2 ps, hold
-+5.7 ps at sign-off) and the front end 24,810 with 404 (+62.8 ps, +7.7 ps); the top placed
-23,728 cells with 874 hold buffers (+44.2 ps and +6.8 ps in its sign-off run's timing reports), 124,418 placed cells over
-the design against 133,915 (runs/cell-classes.rst). The design's all_levels_cells
-goal stays open (signoff/pending). Release 1.4 has not been built from main yet.
+The layout repeats: a second build of the top from commit cc32cf5 in a folder of its own, on the
+release's partitions, gave a 6_final.odb and a GDS byte for byte the release's, as were its
+database after every stage; the release's partitions and top are also byte for byte those of the
+build of commit adbe8b2 in another folder. The figures below are release 1.4's. Timing on paths
+through the SRAM macros rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, clk_core, SS | met at 1.25 ns | coder +36.2 ps, front end +58.0 ps, top +70.4 ps (sign-off) | runs/release-1.3.rst |
-| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/release-1.3.rst |
-| hold, both clocks | met | coder +7.3 ps, front end +1.6 ps, top +7.3 ps at FF (sign-off) | runs/release-1.3.rst |
-| flat timing, whole design | met | setup +36.8 ps at SS, hold +1.7 ps at FF, in both modes, the top's ports included | runs/release-1.3.rst (make flat-timing) |
-| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/release-1.3.rst |
-| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/release-1.3.rst |
+| setup, clk_core, SS | met at 1.25 ns | coder +32.2 ps, front end +62.8 ps, top +44.2 ps, ECO coder +13.5 ps (sign-off) | runs/release-1.4.rst |
+| setup, clk_fab, SS | met at 1.667 ns | met in the top's sign-off slack check, every mode and corner | runs/release-1.4.rst |
+| hold, both clocks | met | coder +5.7 ps, front end +7.7 ps, top +6.8 ps at FF, both modes (sign-off) | runs/release-1.4.rst |
+| flat timing, whole design | met | setup +32.6 ps at SS, hold +6.8 ps at FF, in both modes, the top's ports included | runs/release-1.4.rst (make flat-timing) |
+| pixel input and output delay | 500 ps | constrained, timed in sign-off at the top | runs/release-1.4.rst |
+| m_axis_ delay on clk_fab | 750 ps | constrained, timed in sign-off at the top | runs/release-1.4.rst |
 | throughput | 192 cycles a tile | 192 (bench_tile_cycles) | bench run workload |
-| cells | about 112,000 placed | 133,915 placed and routed (over; the specification's size section gives what makes them) | make check-slvt, runs/release-1.3.rst |
-| hold buffers | about five for each macro input | 11,494 over the design (coder 1,723, front end 1,008, top 3,594), against 16,196 in the partitions alone before | runs/clock-tree.rst, runs/third-pass.rst, runs/top-hold.rst |
-| clock skew in a partition | about 60 ps at SS | coder 45.8 ps, front end 64.6 ps (sign-off clock_skew) | runs/third-pass.rst |
+| cells | about 112,000 placed | 124,418 placed and routed (over; the specification's size section gives what makes them) | make cell-classes, runs/release-1.4.rst |
+| hold buffers | about five for each macro input | 1,994 over the design (coder 179, front end 404, top 874), against 11,494 in release 1.3 | runs/release-1.4.rst, runs/hold-recovery.rst |
+| clock skew in a partition | about 60 ps at SS | coder 46.9 ps, front end 63.5 ps (sign-off clock_skew) | runs/release-1.4.rst |
 | SRAM macros | 28 | 28 | |
 | starting utilization | coder 50%, front end 53% | 50.1%, 53.3% | scripts/check_floorplan.tcl |
 | channels between partitions | at most 12 um | 10.01 and 9.92 um | scripts/check_floorplan.tcl |
 | top aspect | about 1.6:1 | 1.64:1 | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 0.2% over the design (coder 0.4%, front end 0.0%, top 0.0%) | make check-slvt, runs/release-1.3.rst |
-| idle power | at most 15% of full load | 8.4% over the four coders, the front end and the top's own cells (load 31.6 mW, idle 2.7 mW) | scripts/idle_power.py, runs/release-1.3.rst |
-| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.999% (sign-off) | runs/release-1.3.rst |
-| port-register skew | ASAP7: 5% of the period | coder 23.6 ps, front end 44.5 ps, top 57.9 ps clk_core and 21.8 ps clk_fab (sign-off) | runs/release-1.3.rst |
-| ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco), 0 at the ECO top | runs/eco-layout.rst, runs/release-1.3.rst |
+| SLVT share | at most 25% of cells | 0.4% over the design (coder 0.6%, front end 0.0%, top 0.0%) | make check-slvt, runs/release-1.4.rst |
+| idle power | at most 15% of full load | 8.6% over the four coders, the front end and the top's own cells (load 31.1 mW, idle 2.7 mW) | scripts/idle_power.py, runs/release-1.4.rst |
+| static IR drop | at most 2% a rail (0.5% a partition, 1.5% top) | coder 0.313%, front end 0.353%, top 0.996% (sign-off) | runs/release-1.4.rst |
+| port-register skew | ASAP7: 5% of the period | coder 30.9 ps, front end 45.0 ps, top 53.4 ps clk_core and 19.1 ps clk_fab (sign-off) | runs/release-1.4.rst |
+| ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco), 0 at the ECO top | runs/eco-layout.rst, runs/release-1.4.rst |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message, and CI checks coverage. Three changes came
 after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs, commit 31d5d30, for
 the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab run. Releases
-1.2 and 1.3 carry all three.
+1.2 to 1.4 carry all three.
 
 ## Releases
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
+| 1.4 | cc32cf5 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.4.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top and rfc_top_eco not ended when recorded (rfc_top's cannot pass while its goal is open) |
 | 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top, rfc_coder_eco and rfc_top_eco |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 | 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco stopped, since its 'tool:' rows stay open |
@@ -86,8 +83,9 @@ Releases 1.0 to 1.2 built the ECO top's database as a copy of the base top's, wh
 frozen check refused to compare with itself, so rfc_top_eco stayed open on two 'tool:' rows there.
 Release 1.0 predates the reset_stall run, whose failure on its RTL commit 31d5d30 closed. Release
 1.1 predates the reset_stall_fab run, whose failure on its RTL commit 2c7a76a closed. The test
-command `.ci/run` passed on a fresh clone of release 1.3's commit 66cbcff with an empty HOME
-(725 s, exit 0), and in CI on release 1.2's commit 58124bb (1,006 s).
+command `.ci/run` passed in CI on release 1.4's commit cc32cf5 (783 s), on a fresh clone of
+release 1.3's commit 66cbcff with an empty HOME (725 s, exit 0), and in CI on release 1.2's commit
+58124bb (1,006 s).
 
 ## Open items
 
@@ -95,8 +93,11 @@ command `.ci/run` passed on a fresh clone of release 1.3's commit 66cbcff with a
   (the figure that stands for 125,000 placed cells). It counts synthesized logic only, so the
   buffers removed in layout leave it as it was, and the coder mapped for area, which met it, broke
   the ECO coder's route on the frozen layers (runs/hold-recovery.rst, signoff/pending).
-- Release 1.4 has not been built. Main carries the hold recovery of runs/hold-recovery.rst; the
-  top's second build from one commit, to compare two 6_final.odb, is part of that release.
+- rfc_top's release run cannot pass while that goal is open, since a release run bars every open
+  item. Release 1.4's release runs of rfc_top and rfc_top_eco had not ended when this was written.
+- The design places 124,418 cells against the plan's 112,000 (runs/release-1.4.rst).
+- The coder's hold at FF is +5.7 ps in sign-off: above the goal of +5 ps, below its flow's aim of
+  6 ps, since the hold cells after routing are picked from Liberty delays at a light load.
 - The front end's blk_data inputs keep about two hold buffers a bit, since their budget counts
   from the mean clock arrival with no clock-to-output delay of the top's launching registers.
 - The top's tree stage still repairs hold with one margin of 10 ps on placement parasitics, and
@@ -108,10 +109,13 @@ command `.ci/run` passed on a fresh clone of release 1.3's commit 66cbcff with a
 - A hold swap is kept only if its own endpoint improves. A kept LVT capture register can still
   take hold from other endpoints above the worst; no guard on the summed shortfall exists, which
   matters only if LVT capture swaps are widened beyond paths below zero.
+- The ECO coder's M4 landing strips are placed without a spacing check of their own; sign-off's
+  routing and DRC checks passed on the one strip that releases so far have needed.
 - Threshold recovery and downsizing (repair_timing -recover_power) on paths with slack beyond the
   margins was not tried.
 - The partitions keep their mirroring after the threaded hold repair, which made the top's tree
-  differ from run to run; they have repeated byte for byte in every build so far.
+  differ from run to run; they have repeated byte for byte in every build so far, and the top
+  repeated byte for byte in release 1.4's second build.
 - Flat timing names paths inside the partitions only through the whole design's worst, and leaves
   recovery, removal and gating checks to sign-off.
 - make reset-sweep covers resets of clk_core alone; the ECO revision's sweep keeps a stride of 13.
