@@ -304,11 +304,11 @@ Sign-off
    * - rfc_top
      - SIGNOFF OPEN, 28 checks passed, goals open on all_levels_cells (signoff/pending); DRC
        5,946 s
-     - started at SIGNOFF_CORES=5 once rfc_top's recorded run had ended; not ended when this record was written
+     - started at SIGNOFF_CORES=5 once rfc_top's recorded run had ended, and stopped in its DRC (126 of 154 windows) before it ended: no verdict; every earlier check of it had passed
    * - rfc_top_eco
      - SIGNOFF PASS, 30 checks (frozen 13 of 13 items with no cell added, moved, removed or
        resized and no net rerouted; eco_cells 0)
-     - started at SIGNOFF_CORES=8 once the whole make signoff had ended; not ended when this record was written
+     - SIGNOFF PASS, 31 checks (SIGNOFF_CORES=8, started once the whole make signoff had ended)
 
 A release run bars every open item, so rfc_top's release run cannot pass while all_levels_cells
 stays in signoff/pending.

@@ -16,7 +16,7 @@ all_levels_cells of signoff/pending (108,649 against at most 101,416). Every one
 own scripts passed (flat timing over the whole design, scan shift, four-state, SLVT share, idle
 power, the cell census by class, final floorplan, review runs, and the jitter, chain, overlap,
 stall, stall_fab and full reset sweep runs). The release runs ended in SIGNOFF PASS at rfc_coder,
-rfc_frontend and rfc_coder_eco; the release runs of rfc_top and rfc_top_eco started once the make had ended and had not ended when this was written (runs/release-1.4.rst).
+rfc_frontend and rfc_coder_eco; rfc_top_eco's release run ended in SIGNOFF PASS (31 checks), and rfc_top's, which cannot pass while its size goal is open, was stopped in its DRC before it ended (runs/release-1.4.rst).
 
 Release 1.4 takes hold buffers back at their causes (runs/hold-recovery.rst): the kit's hold cells
 HB1xp67 to HB4xp67 serve hold repair alone, the coder's SRAMs are clocked 75 ps ahead of its
@@ -73,7 +73,7 @@ the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
-| 1.4 | cc32cf5 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.4.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top and rfc_top_eco not ended when recorded (rfc_top's cannot pass while its goal is open) |
+| 1.4 | cc32cf5 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.4.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and rfc_top_eco; rfc_top's stopped before it ended (it cannot pass while its goal is open) |
 | 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top, rfc_coder_eco and rfc_top_eco |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
 | 1.1 | 9555d78 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.1.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco stopped, since its 'tool:' rows stay open |
@@ -94,7 +94,7 @@ release 1.3's commit 66cbcff with an empty HOME (725 s, exit 0), and in CI on re
   buffers removed in layout leave it as it was, and the coder mapped for area, which met it, broke
   the ECO coder's route on the frozen layers (runs/hold-recovery.rst, signoff/pending).
 - rfc_top's release run cannot pass while that goal is open, since a release run bars every open
-  item. Release 1.4's release runs of rfc_top and rfc_top_eco had not ended when this was written.
+  item. Release 1.4's release run of rfc_top was stopped in its DRC before it ended, so it has no verdict.
 - The design places 124,418 cells against the plan's 112,000 (runs/release-1.4.rst).
 - The coder's hold at FF is +5.7 ps in sign-off: above the goal of +5 ps, below its flow's aim of
   6 ps, since the hold cells after routing are picked from Liberty delays at a light load.
