@@ -53,8 +53,10 @@ module rfc_top_crossing (
   logic       fab_active;
   logic       core_reset_at_fab_last;
   logic       core_reset_start;
+  logic [1:0] core_reset_start_delay;
   logic       abort_open;
   logic       abort_open_last;
+  logic [2:0] abort_open_delay;
   logic       abort_owed;
   logic [4:0] read_binary;
   logic [4:0] read_binary_next;
@@ -206,16 +208,24 @@ module rfc_top_crossing (
   // One abort beat for each reset of clk_core alone. A reset whose pin falls
   // before the clk_fab edge that takes the abort beat is covered by it, which
   // only the pin's own synchronizer tells in time.
+  //
+  // The start of a reset of clk_core waits two edges, and the open flag three,
+  // so that both meet fab_reset as it stands for the rst_fab_n sample taken at
+  // the edge that first saw rst_core_n low. A reset of clk_fab whose pin had
+  // risen by then no longer clears the start, and one still low at it
+  // overlaps.
   assign core_reset_start = core_reset_at_fab && !core_reset_at_fab_last;
   assign abort_open = abort_owed || abort_presented;
 
   always_ff @(posedge clk_fab) begin
     core_reset_at_fab_last <= core_reset_at_fab;
+    core_reset_start_delay <= {core_reset_start_delay[0], core_reset_start};
     abort_open_last        <= abort_open;
+    abort_open_delay       <= {abort_open_delay[1:0], abort_open};
     if (fab_reset) begin
       abort_owed <= 1'b0;
     end else begin
-      abort_owed <= (abort_owed && !abort_take) || (core_reset_start && !abort_open_last);
+      abort_owed <= (abort_owed && !abort_take) || (core_reset_start_delay[1] && !abort_open_delay[2]);
     end
 
     // reset values one cycle after release
