@@ -74,7 +74,7 @@ later flow or sign-off run.
      - DFFASRHQNx1 has no scan input, so the reset synchronizers cannot join a chain.
      - minor
      - They are left out of the chains, and in test mode the reset tree is driven from its pin.
-     - scan shift simulation, which lists exactly the four synchronizer flops as unscanned
+     - scan shift simulation, which lists exactly the eight synchronizer flops as unscanned
    * - R8
      - The locked cell ceilings of 42,000, 36,000 and 20,000 are twice the planned sizes, and the
        size check allows 1.5 times each.

@@ -441,7 +441,7 @@ Modes and scan
      - 1
      - both at 10 ns (100 MHz)
 
-scan_en is also the SE input of every clock gate. The four flops of the two reset synchronizers
+scan_en is also the SE input of every clock gate. The eight flops of the four reset synchronizers
 are the only flops outside the chains. The kit's scan flop has only an inverting output, so the data
 inverts at every stage, and a chain with an odd number of inversions delivers its pattern
 inverted. The views are written for these two modes only, and no capture mode is constrained.
@@ -604,9 +604,7 @@ What the SoC must guarantee
 ---------------------------
 
 * Both clocks run whenever either reset is asserted, and every reset stays low for at least 16
-  cycles of each clock.
-* Until the two cases in which the block differs from the interface specification are closed, the
-  resets keep to the two rules given for them in section Resets.
+  cycles of each clock. Outside a reset either clock may stop and start again.
 * The SoC's clock tree takes the block's insertion delay into account, and its paths to and from
   the ports fit in the budgets above.
 * Every M9 strap of VDD and VSS is fed, and the SoC's own drop above M9 is budgeted outside the

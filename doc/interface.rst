@@ -303,8 +303,8 @@ NAME_valid and the payload go forward and NAME_ready goes backward.
 
 * A beat transfers in every cycle in which valid is high at the receiver's input. The receiver must
   take it, since the transfer is not qualified by ready.
-* The sender may present a beat only if its own registered copy of ready was high within the last 3
-  cycles.
+* The sender's valid output register may be high in a cycle only if its own registered copy of
+  ready was high in one of the three cycles before.
 * The receiver keeps ready high only while it has room for at least 8 more beats than it already
   holds or has in flight.
 * During reset a receiver drives ready low and a sender drives valid low.
@@ -488,12 +488,12 @@ beat.
 Packet rules
 ~~~~~~~~~~~~
 
-A header that arrives between frames while tiles are still in flight waits, with pix_ready low,
-until the top's own count of tiles in flight (pairs sent x 2 minus tiles merged) is zero. This
-holds for every type. A tile counts as merged once its payload has been written into the crossing
-FIFO, and a frame's last tile only once the frame's last size record and its status records have
-been written too, so a packet between frames never reaches the records of the frame before it.
-Inside a frame no header waits.
+A header that arrives between frames while tiles are still in flight waits in the input register
+until the top's own count of tiles in flight (pairs sent x 2 minus tiles merged) is zero, and
+pix_ready falls once one more beat has been taken behind it. This holds for every type. A tile
+counts as merged once its payload has been written into the crossing FIFO. The frame's size and
+status records may still wait for room in the FIFO, and they are written ahead of every later
+record and tile, so a packet between frames never reaches them. Inside a frame no header waits.
 
 A packet is inside or between frames according to where its header arrives. Each condition below
 sets its flag, and a packet may set more than one.
@@ -1057,7 +1057,7 @@ Status record
    * - [63:48]
      - tiles dropped by resets of clk_fab since the previous status record
    * - [79:64]
-     - error flags since the previous status record, bit 64 + k for flag k, cleared when sent
+     - error flags, bit 64 + k for flag k, as given below the table
    * - [81:80]
      - kind, 0 frame end, 1 request, 2 resume
    * - [111:96]
@@ -1065,9 +1065,11 @@ Status record
    * - [127:112]
      - resume only, frame number of that tile (frames ended before it)
 
-All other bits are 0, and in records of kind 0 and 1 bits [127:96] are 0. The counts are modulo
-2\ :sup:`16`. The frame and tile counts are kept by the clk_core side and survive a reset of clk_fab
-alone. A tile counts as raw when its size is 0, and a dropped tile still counts in its frame.
+All other bits are 0, and in records of kind 0 and 1 bits [127:96] are 0. In a resume record, [15:0]
+to [47:32] count and describe the frames whose last tile was merged or dropped before the record was
+formed. The counts are modulo 2\ :sup:`16`. The frame and tile counts are kept by the clk_core side
+and survive a reset of clk_fab alone. A tile counts as raw when its size is 0, and a dropped tile
+still counts in its frame.
 
 .. list-table::
    :header-rows: 1
@@ -1093,9 +1095,10 @@ alone. A tile counts as raw when its size is 0, and a dropped tile still counts 
      - a partition reported an internal overflow on st_error, or a coder result word arrived where a
        head beat was due (the word is discarded); never set in normal operation
 
-Each error event is reported in the first status record formed after it. Flags 0 to 5 of a frame's
-input therefore reach that frame's record of kind 0 unless a resume record comes first, flags of
-packets between frames reach the next record, and flag 6 is set in every resume record.
+Flags 0 to 5 go to the record of kind 0 of the frame whose pix_last follows the event in the input,
+or to the record of kind 1 of a status request between frames that comes first. Records of kind 1
+for requests inside a frame, and resume records, carry none of them. Flag 6 is set in every resume
+record, and flag 7 is reported in the first record formed after its event.
 
 Record order
 ~~~~~~~~~~~~

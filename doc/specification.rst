@@ -196,8 +196,9 @@ below.
      - 96 or more
      - the coder still takes the 384 residuals, one a cycle on res\_
    * - front end at 8 lanes
-     - 48
-     - 16 samples a beat take 2 cycles, 24 beats a tile
+     - 54.5
+     - blk_ready stays high only while the 11-beat input FIFO holds or is receiving at most one beat, so
+       behind the top's sender 7 beats arrive in 16 cycles (2.27 cycles a beat, 24 beats a tile)
    * - front end at 4 lanes
      - 96
      - 4 cycles a beat
@@ -240,10 +241,10 @@ Clocks, resets and modes
      - both clocks at 10 ns (100 MHz), scan_en = 1, test_mode = 1
 
 rst_core_n resets the clk_core domain and rst_fab_n the clk_fab domain. Every register uses a
-synchronous reset, because the kit's scan flops have no reset pin. Only the two reset synchronizers
-use asynchronous-clear flops (DFFASRHQNx1, which has no scan twin). They are left out of the scan
-chains, and in test mode the synchronizer's output is replaced by its pin, so the reset tree follows
-the pin.
+synchronous reset, because the kit's scan flops have no reset pin. Only the four reset synchronizers
+(each pin into its own clock and into the other) use asynchronous-clear flops, eight DFFASRHQNx1,
+which has no scan twin. They are left out of the scan chains, and in test mode the synchronizer's
+output is replaced by its pin, so the reset tree follows the pin.
 
 Each side of the crossing holds its pointer while the other side's reset, synchronized into it, is
 asserted, so the two pointers restart together. A reset of clk_fab alone loses the FIFO's content,
@@ -813,7 +814,7 @@ Synthesis maps to RVT. The range loop and timing repair may use LVT and SLVT, an
 Test and power
 --------------
 
-Every flip-flop but the four in the two reset synchronizers is a scan flop. The kit's scan flop
+Every flip-flop but the eight in the four reset synchronizers is a scan flop. The kit's scan flop
 (SDFH) has only QN, so the chains invert at each stage. Chains are per level and per clock domain,
 at most about 2,000 flops, stitched by location, and every partition chain reaches its own pair of
 top scan ports. Each partition has 4 chains, and the top has 4 in clk_core and 1 in clk_fab, 25 in
