@@ -406,9 +406,14 @@ followed on the output by one abort beat, and a reset of clk_fab alone by a resu
 (interface specification, section Resets).
 
 Each pin is also synchronized into the other clock, so that the crossing learns of the other
-domain's reset within a cycle. Two resets overlap when rst_fab_n is low at the first clk_core edge
-that sees rst_core_n high, and a second reset of clk_core alone is covered by the first one's abort
-beat when rst_core_n falls before the clk_fab edge that takes that beat. ``make reset-chain`` and
+domain's reset within a cycle. The two resets overlap when rst_fab_n falls before the first
+clk_core edge that sees rst_core_n high and rises after rst_core_n falls. A fall of rst_core_n less
+than one clk_fab cycle before rst_fab_n rises may be taken either way, and a fall after rst_fab_n
+has risen is never taken as overlapping. A reset of clk_fab that begins after that edge, before the
+abort beat has been taken, may lose it, like any word before a resume record. A reset of clk_core
+alone also loses a resume record that has not yet been presented, and its abort beat then marks
+the new stream. A second reset of clk_core alone is covered by the first one's abort beat when
+rst_core_n falls before the clk_fab edge that takes that beat. ``make reset-chain`` and
 ``make reset-overlap`` run both boundaries in steps of one clk_core cycle, with m_axis_tready high,
 and pass (verification plan, sections Reset chain and Reset overlap). ``make reset-stall`` runs a
 second reset of clk_core alone while the sink holds the abort beat, at every clk_fab edge from two

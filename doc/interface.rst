@@ -1160,8 +1160,10 @@ m_axis_tready in any cycle.
      - every register to its reset value
      - no abort beat and no resume record, a new stream whose next frame starts at tile 0
 
-The two resets overlap when rst_fab_n is low at the first clk_core edge that sees rst_core_n high.
-Each side learns of the other side's reset from a reset synchronizer of the other pin in its own
+The two resets overlap when rst_fab_n falls before the first clk_core edge that sees rst_core_n
+high and rises after rst_core_n falls. A fall of rst_core_n less than one clk_fab cycle before
+rst_fab_n rises may be taken either way, and a fall after rst_fab_n has risen is never taken as
+overlapping. Each side learns of the other side's reset from a reset synchronizer of the other pin in its own
 clock, so the clk_fab side takes no FIFO word after the second clk_fab edge that follows the fall
 of rst_core_n, and the clk_core side forms none after the first clk_core edge that follows the fall
 of rst_fab_n.
@@ -1201,8 +1203,10 @@ ahead of every word that the clk_core side writes after the reset. A further res
 whose rst_core_n falls before the clk_fab edge at which the abort beat is taken is covered by the
 same abort. The output side takes no FIFO word at the edge at which the abort beat is taken or at
 the next one, so m_axis_tvalid is low for at least two clk_fab cycles after the abort beat, and a
-covered reset has stopped the reads before they resume. A reset of clk_fab that begins before the
-abort has been taken may lose it, like any word before a resume record. The abort tells the sink to
+covered reset has stopped the reads before they resume. A reset of clk_fab that begins after the
+first clk_core edge that sees rst_core_n high, before the abort beat has been taken, may lose it,
+like any word before a resume record. A reset of clk_core alone also loses a resume record that has
+not yet been presented, and its abort beat then marks the new stream. The abort tells the sink to
 discard the unfinished frame. The next frame starts at tile 0, with the reset configuration, so
 every tile is raw until a CDF packet has been loaded.
 
