@@ -5,7 +5,7 @@ JITTER_RUNS ?= reset_core reset_fab reset_both reset_sweep reset_transfer
 JITTER_SEEDS ?= 1 2 3 4
 
 .PHONY: reset-jitter reset-jitter-fault reset-chain reset-chain-fault reset-stall reset-stall-fault reset-stall-fab \
-  reset-stall-fab-fault reset-overlap reset-overlap-fault
+  reset-stall-fab-fault reset-overlap reset-overlap-fault reset-order reset-order-fault
 
 # the reset runs on the synchronizer model in which each bit may take one clock more
 reset-jitter:
@@ -124,3 +124,13 @@ endef
 reset-overlap-fault:
 	$(call overlap_fault,resume_never_sent,0 1 2 3 4 5 6 7 8 9 10 11 12,still in state CHECK_RESUME)
 	$(call overlap_fault,resume_note_late,-8 -7 -6 -5 -4,resume record after resets of clk_core and clk_fab that overlap)
+
+# A reset of clk_fab alone is followed by one of clk_core alone, whose
+# rst_core_n falls at each step of 0.105 clk_fab cycles from one cycle before
+# to six after the rise of rst_fab_n, and 1.26 and 2 cycles before it, one run
+# a step.
+ORDER_STEPS ?= -19 -12 $(shell seq -9 58)
+ORDER_SEEDS ?= 1 2 3 4
+
+reset-order:
+	JOBS=2 RTL=$(RTL) scripts/reset_runs.sh $(RESET_DIR)/order "$(addprefix reset_order+order=,$(ORDER_STEPS))" "$(ORDER_SEEDS)"

@@ -44,6 +44,7 @@ module rfc_top_tb;
   localparam logic [7:0] OP_OVERLAP = 8'h11;
   localparam logic [7:0] OP_STALL = 8'h12;
   localparam logic [7:0] OP_STALL_FAB = 8'h13;
+  localparam logic [7:0] OP_ORDER = 8'h14;
 
   localparam int WHOLE = 32'h00FF_FFFF;
 
@@ -53,6 +54,7 @@ module rfc_top_tb;
   localparam int RESET_CORE_FIRST = 4;
   localparam int RESET_FAB_FIRST = 5;
   localparam int RESET_OVERLAP = 6;
+  localparam int RESET_ORDER = 7;
 
   // A reset of clk_fab alone must be resumed within this many clk_core cycles of its release.
   localparam int RESUME_WAIT = 2000;
@@ -76,7 +78,8 @@ module rfc_top_tb;
     CHECK_BOTH,
     CHECK_SWITCH,
     CHECK_RESUME,
-    CHECK_RESOLVE
+    CHECK_RESOLVE,
+    CHECK_ORDER
   } check_state_t;
 
   // ports
@@ -209,6 +212,13 @@ module rfc_top_tb;
   int     overlap_cycles = 0;
   bit     overlap_apart = 1'b0;
   real    overlap_gap_ns = 0.0;
+  int     order_step = 0;
+  real    order_gap_ns = 0.0;
+  bit     order_core_fallen = 1'b0;
+  longint order_core_mark = 0;
+  int     order_aborts = 0;
+  int     order_resumes = 0;
+  int     order_old = 0;
 
   // checker, clk_fab side
   check_state_t check_state = CHECK_NORMAL;
@@ -486,6 +496,27 @@ module rfc_top_tb;
               rst_fab_n = 1'b0;
               #(reset_hold);
               rst_fab_n = 1'b1;
+            end
+          join
+        end
+        // rst_core_n falls order_gap_ns after rst_fab_n rises, or before it at
+        // a negative gap, and each is held its minimum length.
+        RESET_ORDER: begin
+          note_reset(RESET_ORDER);
+          order_core_fallen = 1'b0;
+          rst_fab_n = 1'b0;
+          fork
+            begin
+              #(reset_hold);
+              rst_fab_n = 1'b1;
+            end
+            begin
+              #(reset_hold + order_gap_ns);
+              assert_core();
+              order_core_mark = fab_cycle;
+              order_core_fallen = 1'b1;
+              #(reset_hold);
+              rst_core_n = 1'b1;
             end
           join
         end
@@ -815,6 +846,71 @@ module rfc_top_tb;
     end
   endtask
 
+  // A reset of clk_fab alone is followed by one of clk_core alone whose
+  // rst_core_n falls at each step of the gap from before to after the rise of
+  // rst_fab_n, while a coded frame leaves the block. The block is then checked
+  // on a segment fed after both. +order=N runs the step N alone.
+  task automatic order(input int line);
+    logic [127:0] word;
+    int first_step;
+    int last_step;
+    int step_milli;
+    int trigger;
+    int check_line;
+    int swept_line;
+    int only;
+    string side;
+    string seen;
+    word = control[line];
+    first_step = -int'(word[119:96]);
+    last_step = int'(word[95:72]);
+    step_milli = int'(word[71:48]);
+    trigger = int'(word[47:24]);
+    check_line = line + 1;
+    swept_line = line + 3;
+    $display("order: rst_core_n falls at every %0.3f ns from %0.2f ns before to %0.2f ns after the rise of rst_fab_n",
+             step_milli * fab_period / 1000.0, -first_step * step_milli * fab_period / 1000.0,
+             last_step * step_milli * fab_period / 1000.0);
+    if ($value$plusargs("order=%d", only)) begin
+      if (only < first_step || only > last_step) begin
+        fail($sformatf("order %0d is outside %0d to %0d", only, first_step, last_step));
+      end
+      first_step = only;
+      last_step = only;
+    end
+
+    run_segment(check_line);
+    for (int step = first_step; step <= last_step; step++) begin
+      order_step = step;
+      order_gap_ns = step * step_milli * fab_period / 1000.0;
+      begin_segment(swept_line);
+      feed_limit = feed_pointer + segment_input_count(swept_line);
+      arm(RESET_ORDER, TRIGGER_OUTPUT, trigger, 0, 0);
+      while (arm_active || fire_request || reset_busy) begin
+        core_step();
+      end
+      abandon = 1'b0;
+
+      run_segment(check_line);
+      if (abandon) begin
+        fail("a reset came during the checking segment of an order step");
+      end
+      if (order_gap_ns < 0.0) begin
+        side = "before";
+      end else begin
+        side = "after";
+      end
+      if (order_aborts == 0 && order_resumes == 0) begin
+        seen = "taken as overlapping";
+      end else begin
+        seen = "taken apart";
+      end
+      $display("order %0d: rst_core_n fell %0.3f ns %s rst_fab_n rose, %s: %0d abort beats, %0d resume records, %0d beats of the old stream",
+               step, order_gap_ns < 0.0 ? -order_gap_ns : order_gap_ns, side, seen, order_aborts, order_resumes, order_old);
+      sweeps_done++;
+    end
+  endtask
+
   // The sink holds m_axis_tready low from before a reset of clk_core alone,
   // and a second one falls a set number of clk_fab cycles after the abort
   // beat appears. The sink raises m_axis_tready at each clk_fab edge from a
@@ -1104,6 +1200,10 @@ module rfc_top_tb;
           stall_fab(line);
           line += 5;
         end
+        OP_ORDER: begin
+          order(line);
+          line += 5;
+        end
         OP_TEST_MODE: begin
           test_mode <= #(DRIVE_DELAY) word[96];
           line++;
@@ -1122,7 +1222,7 @@ module rfc_top_tb;
         while (control[line][127:120] != OP_SEGMENT && control[line][127:120] != OP_SWEEP &&
                control[line][127:120] != OP_CHAIN && control[line][127:120] != OP_OVERLAP &&
                control[line][127:120] != OP_STALL && control[line][127:120] != OP_STALL_FAB &&
-               control[line][127:120] != OP_END) begin
+               control[line][127:120] != OP_ORDER && control[line][127:120] != OP_END) begin
           line++;
         end
       end
@@ -1207,6 +1307,55 @@ module rfc_top_tb;
     return -1;
   endfunction
 
+  // Resets that overlap give neither an abort beat nor a resume record, a
+  // reset of clk_core that falls after rst_fab_n has risen gives exactly one
+  // abort beat, and a fall less than one clk_fab cycle before that rise may
+  // be taken either way. A resume record ahead of the abort beat may be lost.
+  task automatic judge_order();
+    if (order_gap_ns > 0.0 && order_aborts != 1) begin
+      fail($sformatf("order %0d: %0d abort beats ahead of the new stream where rst_core_n fell %0.3f ns after rst_fab_n rose, 1 owed",
+                     order_step, order_aborts, order_gap_ns));
+    end
+    if (order_gap_ns < -fab_period && (order_aborts != 0 || order_resumes != 0)) begin
+      fail($sformatf("order %0d: %0d abort beats and %0d resume records where rst_core_n fell %0.3f ns before rst_fab_n rose, none allowed",
+                     order_step, order_aborts, order_resumes, -order_gap_ns));
+    end
+    if (order_aborts == 0 && order_resumes != 0) begin
+      fail($sformatf("order %0d: a resume record and no abort beat ahead of the new stream", order_step));
+    end
+  endtask
+
+  task automatic receive_order_beat(input logic [131:0] beat);
+    if (beat[130:129] == 2'd3) begin
+      aborts_seen++;
+      order_aborts++;
+      if (order_aborts > 1) begin
+        fail($sformatf("order %0d: a second abort beat after a reset of clk_fab and one of clk_core", order_step));
+      end
+    end else if (order_aborts == 0 && beat[130:129] == 2'd2 && beat[81:80] == 2'd2) begin
+      resumes_seen++;
+      order_resumes++;
+      if (order_resumes > 1) begin
+        fail($sformatf("order %0d: a second resume record after a reset of clk_fab: %s", order_step, beat_text(beat)));
+      end
+      if (order_gap_ns < -fab_period) begin
+        fail($sformatf("order %0d: resume record after resets of clk_core and clk_fab that overlap: %s", order_step, beat_text(beat)));
+      end
+
+    // A reset of clk_fab loses every word ahead of its resume record, and
+    // words written after the record may still leave ahead of the abort beat.
+    end else if (order_aborts == 0 && (!order_core_fallen || present_since - order_core_mark <= ABORT_WINDOW)) begin
+      if (order_resumes == 0) begin
+        fail($sformatf("order %0d: beat after a reset of clk_fab ahead of its resume record: %s", order_step, beat_text(beat)));
+      end
+      order_old++;
+    end else begin
+      judge_order();
+      switch_segment();
+      compare_beat(beat);
+    end
+  endtask
+
   task automatic receive_beat(input logic [131:0] beat);
     int position;
     received_total++;
@@ -1253,6 +1402,9 @@ module rfc_top_tb;
       CHECK_SWITCH: begin
         switch_segment();
         compare_beat(beat);
+      end
+      CHECK_ORDER: begin
+        receive_order_beat(beat);
       end
       CHECK_RESUME: begin
         if (abort_optional && beat[130:129] == 2'd3) begin
@@ -1319,6 +1471,12 @@ module rfc_top_tb;
         end
         check_state = CHECK_RESUME;
         check_masked = 1'b1;
+      end
+      RESET_ORDER: begin
+        check_state = CHECK_ORDER;
+        order_aborts = 0;
+        order_resumes = 0;
+        order_old = 0;
       end
       default: begin
         check_state = CHECK_BOTH;

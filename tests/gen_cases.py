@@ -46,6 +46,7 @@ OP_CHAIN = 0x10
 OP_OVERLAP = 0x11
 OP_STALL = 0x12
 OP_STALL_FAB = 0x13
+OP_ORDER = 0x14
 
 RESET_CORE = 1
 RESET_FAB = 2
@@ -265,6 +266,16 @@ class Case:
         self.session.segments.append(check)
         self.items.append(("overlap", (before, after, quiet), check, True))
 
+    def order(self, before, after, step, check_beats, swept_beats):
+        self.session = Session()
+        self.sessions.append(self.session)
+        check = Segment(self.session)
+        swept = Segment(self.session)
+        check.beats = list(check_beats)
+        swept.beats = list(swept_beats)
+        self.session.segments.extend((check, swept))
+        self.items.append(("order", (before, after, step), check, swept, True))
+
     def stall(self, before, after, wait, between_beats, check_beats):
         lost = Session()
         between = Segment(lost)
@@ -356,6 +367,16 @@ class Case:
                 segment_lines(check, fresh)
                 cycles += (segment_cycles(check) + 4 * quiet + 300) * (before + after + 1)
                 previous_reset = False
+            elif item[0] == "order":
+                (before, after, step), check, swept, fresh = item[1:]
+                if not previous_reset:
+                    raise RuntimeError("%s: the order run must follow a reset of clk_core" % self.name)
+                operations.append((OP_ORDER, before, after, step, order_trigger(swept), 0))
+                segment_lines(check, fresh)
+                segment_lines(swept, False)
+                span = segment_cycles(check) + segment_cycles(swept)
+                cycles += span * (before + after + 2)
+                previous_reset = False
             else:
                 (kind, stride, margin, quiet), check, swept, fresh = item[1:]
                 if fresh and not previous_reset:
@@ -434,6 +455,16 @@ def segment_cycles(segment):
         if tuser == model.TUSER_SIZES or tuser == model.TUSER_STATUS:
             cycles += 200
     return cycles + 300 * len([1 for beat in segment.annotated if beat[0] == model.TUSER_PAYLOAD and beat[1]])
+
+
+# the middle output beat of the second tile payload
+def order_trigger(segment):
+    starts = [index for index in range(len(segment.expected))
+              if segment.expected[index][0] == model.TUSER_PAYLOAD and (index == 0 or segment.expected[index - 1][1])]
+    ends = [index for index in range(len(segment.expected)) if segment.expected[index][0] == model.TUSER_PAYLOAD and segment.expected[index][1]]
+    if len(starts) < 2:
+        raise RuntimeError("the swept segment of the order run has fewer than two tile payloads")
+    return (starts[1] + ends[1]) // 2
 
 
 def output_position(frame, tile, beat=0, tuser=model.TUSER_PAYLOAD):
@@ -1304,8 +1335,23 @@ def reset_stall_fab():
     return case
 
 
+def reset_order():
+    case = Case("reset_order", 27)
+    generator = case.random
+
+    # A reset of clk_fab alone is followed by one of clk_core alone, whose
+    # rst_core_n falls in steps of 0.105 clk_fab cycles from 19 steps before
+    # to 58 after the rise of rst_fab_n. rst_fab_n falls in the middle of the
+    # second tile of a coded frame, with m_axis_tready high, and each step
+    # ends with a CDF packet and a frame fed after both resets.
+    check = model.cdf_packet(ROWS) + frame([two_symbol_tile(generator), small_tile(generator, 3)])
+    swept = frame([small_tile(generator, 2), two_symbol_tile(generator), small_tile(generator, 9), two_symbol_tile(generator)])
+    case.order(19, 58, 105, check, swept)
+    return case
+
+
 RUNS = (workload, random_run, config, sizes, errors, contexts, carries, reset_core, reset_fab, reset_both, reset_sweep,
-        reset_transfer, reset_chain, reset_overlap, reset_stall, reset_stall_fab)
+        reset_transfer, reset_chain, reset_overlap, reset_stall, reset_stall_fab, reset_order)
 
 
 def main():
