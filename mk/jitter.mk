@@ -134,3 +134,20 @@ ORDER_SEEDS ?= 1 2 3 4
 
 reset-order:
 	JOBS=2 RTL=$(RTL) scripts/reset_runs.sh $(RESET_DIR)/order "$(addprefix reset_order+order=,$(ORDER_STEPS))" "$(ORDER_SEEDS)"
+
+# The fault core_reset_start_undelayed lets the release of a reset of clk_fab
+# clear the start of a reset of clk_core that follows it, and must fail every
+# step after the rise of rst_fab_n that it loses the abort beat at, each of
+# which the committed RTL passes, on the missing abort beat.
+ORDER_FAULT_STEPS ?= $(shell seq 1 18)
+
+reset-order-fault:
+	rm -rf $(RESET_DIR)/core_reset_start_undelayed
+	mkdir -p $(RESET_DIR)/core_reset_start_undelayed
+	cp -r $(RTL) $(RESET_DIR)/core_reset_start_undelayed/rtl
+	patch -d $(RESET_DIR)/core_reset_start_undelayed -p1 < tests/faults/core_reset_start_undelayed.patch
+	JOBS=2 RTL=$(RESET_DIR)/core_reset_start_undelayed/rtl scripts/reset_runs.sh $(RESET_DIR)/core_reset_start_undelayed/runs \
+	  "$(addprefix reset_order+order=,$(ORDER_FAULT_STEPS))" 1 | tee $(RESET_DIR)/core_reset_start_undelayed/summary.txt || true
+	test "$$(grep ': FAIL, exit' $(RESET_DIR)/core_reset_start_undelayed/summary.txt | grep -c '0 abort beats ahead of the new stream')" \
+	  -eq $(words $(ORDER_FAULT_STEPS)) \
+	  || { echo "the order check did not fail the fault core_reset_start_undelayed at every step"; exit 1; }

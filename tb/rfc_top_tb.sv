@@ -500,8 +500,16 @@ module rfc_top_tb;
           join
         end
         // rst_core_n falls order_gap_ns after rst_fab_n rises, or before it at
-        // a negative gap, and each is held its minimum length.
+        // a negative gap, and each is held its minimum length. A fall within
+        // 10 ps of a clk_core edge is moved 25 ps further from the rise, since
+        // in this zero-delay model it would race the edge.
         RESET_ORDER: begin
+          real fall_phase;
+          fall_phase = $realtime + reset_hold + order_gap_ns;
+          fall_phase -= core_period / 2.0 * $floor(fall_phase / (core_period / 2.0));
+          if (fall_phase < 0.01 || fall_phase > core_period / 2.0 - 0.01) begin
+            order_gap_ns += order_gap_ns > 0.0 ? 0.025 : -0.025;
+          end
           note_reset(RESET_ORDER);
           order_core_fallen = 1'b0;
           rst_fab_n = 1'b0;
