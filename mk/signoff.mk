@@ -2,7 +2,7 @@ FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func shift
 SIGNOFF_LEVELS := $(LEVELS) rfc_coder_eco rfc_top_eco
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= flat-timing scan-flush four-state check-slvt cell-classes check-idle-power check-final-floorplan reset-jitter reset-chain reset-overlap reset-stall reset-stall-fab reset-sweep
+OWN_CHECKS ?= flat-timing scan-flush four-state check-slvt cell-classes check-idle-power check-final-floorplan reset-jitter reset-chain reset-overlap reset-stall reset-stall-fab reset-order reset-sweep
 
 .PHONY: signoff handoff flat-timing flat-timing-fault check-final-floorplan review-runs $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
