@@ -423,8 +423,10 @@ while the sink holds that beat, and passes on the RTL of release 1.2, in which t
 forms no FIFO word after the first clk_core edge that follows the fall of rst_fab_n. Releases 1.1
 and earlier predate that change, and there a status record whose request is taken within about
 five clk_core cycles of the fall can be lost (verification plan, section Reset of clk_fab during a
-stall). Starts between those steps were not run. A pin that changes within
-a flop's setup window of the deciding edge can be taken either way.
+stall). ``make reset-order`` runs a reset of clk_core alone that falls from about two clk_fab
+cycles before to six after the rise of a reset of clk_fab, in steps of 0.175 ns, and passes
+(verification plan, section Reset overlap). Starts between those steps were not run. A pin that
+changes within a flop's setup window of the deciding edge can be taken either way.
 
 Modes and scan
 --------------
