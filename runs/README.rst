@@ -401,5 +401,8 @@ Records:
 - Release 1.4 from an empty folder (release-1.4.rst) gives make signoff on a fresh clone of
   commit cc32cf5, with its sign-off and release runs, own scripts, the cell classes and power of
   releases 1.3 and 1.4 side by side, the margins and the top's second build.
+- Release 1.5 (release-1.5.rst) gives the mend of the abort beat after a reset of clk_core that
+  follows a reset of clk_fab, the first layout of its top, whose sign-off failed on one hold
+  endpoint at SS, and the eco stage's reading of hold at every corner.
 
 The layout pictures of the placed levels are in images/.

@@ -8,6 +8,15 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 ![rfc_top after routing](runs/images/rfc_top_final.png)
 
+Release 1.5 carries the mend of the abort beat that a reset of clk_core alone lost when rst_core_n
+fell just after the rise of rst_fab_n (commit 37c1b64, checked by the reset-order run). Its
+partitions and ECO coder are laid out as in release 1.4 and end in SIGNOFF PASS with release 1.4's
+figures. The first layout of its top failed sign-off's slack check on one hold endpoint at SS
+(-3.5 ps, the port scan_in[23] into a crossing entry's scan input), which the eco stage, judging
+hold at FF alone, had not seen. The eco stage now reads every corner, and the top laid out with
+that change has not yet been signed off at this commit (runs/release-1.5.rst). Until it is,
+release 1.4 is the release whose figures the table below gives.
+
 Release 1.4 is commit cc32cf5. On a fresh clone of it, in an empty build folder with an empty
 HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions in 18,371 s
 and ended with exit status 0: SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and
@@ -64,15 +73,18 @@ through the SRAM macros rests on their typical-only views and is an estimate.
 | ECO cells added and moved | at most 400 in the coder | 35 (sign-off eco_cells of rfc_coder_eco), 0 at the ECO top | runs/eco-layout.rst, runs/release-1.4.rst |
 
 RTL freeze is declared at commit 5a07685. From there on an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message, and CI checks coverage. Three changes came
+a review or a failing test, given in its commit message, and CI checks coverage. Four changes came
 after it: commit 06ddd7f, for the failing reset-chain and reset-overlap runs, commit 31d5d30, for
-the failing reset-stall run, and commit 2c7a76a, for the failing reset-stall-fab run. Releases
-1.2 to 1.4 carry all three.
+the failing reset-stall run, commit 2c7a76a, for the failing reset-stall-fab run, and commit
+37c1b64, for the abort beat that a reset of clk_core alone lost when it fell within about 3 ns of
+the rise of rst_fab_n (the reset-order run). Releases 1.2 to 1.4 carry the first three, and
+release 1.5 all four.
 
 ## Releases
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
+| 1.5 (in progress) | 37c1b64 and later | level by level in one build folder of a new machine (runs/release-1.5.rst) | none; the partitions and the ECO coder SIGNOFF PASS in recorded runs, the first top SIGNOFF FAIL on one hold endpoint at SS |
 | 1.4 | cc32cf5 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.4.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and rfc_top_eco; rfc_top's stopped before it ended (it cannot pass while its goal is open) |
 | 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top, rfc_coder_eco and rfc_top_eco |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
@@ -119,8 +131,15 @@ release 1.3's commit 66cbcff with an empty HOME (725 s, exit 0), and in CI on re
 - Flat timing names paths inside the partitions only through the whole design's worst, and leaves
   recovery, removal and gating checks to sign-off.
 - make reset-sweep covers resets of clk_core alone; the ECO revision's sweep keeps a stride of 13.
-- The chain, overlap, stall and stall_fab vectors are not in the bench that the mutants run, and
-  the mutants listed in the verification plan survive.
+- The chain, overlap, stall, stall_fab and order vectors are not in the bench that the mutants run,
+  and the mutants listed in the verification plan survive.
+- The order run's checks for a resume record or an old-stream beat ahead of the abort beat were
+  never reached on either RTL, so they have not been seen to fail. Both RTLs took every step within
+  the last clk_fab cycle before the rise of rst_fab_n as overlapping, where either is allowed, and
+  rst_fab_n rises at one phase of clk_fab only.
+- The clk_fab side decides whether rst_core_n fell after rst_fab_n rose from the two pins'
+  samples at one clk_fab edge. Where both change within the flops' setup and resolution window of
+  that edge, a fall just after the rise can be taken as overlapping.
 - flow/eco_top.tcl reads the ECO coder's abstract with OpenROAD's internal ord::read_lef_cmd; its
   comparison with the base top guards one file, and its fault covers instances and signal wires.
 
@@ -142,7 +161,7 @@ and FF, netlist, SPEF and the SDC of each mode, with a manifest). `make signoff`
 runs `signoff` on the three base levels and both ECO levels, and runs the project's own scripts
 (flat timing, scan shift, four-state reset, SLVT share, the cell census by class, idle power, the
 final floorplan check, the
-jitter, chain, overlap, stall and stall_fab reset runs, the reset sweep at every clk_core cycle
+jitter, chain, overlap, stall, stall_fab and order reset runs, the reset sweep at every clk_core cycle
 and the review runs). In a parallel make (`make -j3 signoff`)
 each level's sign-off starts once its views are built, a top's after its partitions' runs, and the
 scripts that read layouts once both revisions are built. A failed run or script is listed in
