@@ -1,9 +1,9 @@
 # Hold misses left on the routed database get a delay cell at the load pin,
 # and the nets that changed are routed again. Each cell is the smallest of
-# the kit's hold buffers whose delay covers the miss at each corner that has
-# one, and only where setup at SS keeps its margin. Parasitics are the eco
-# stage's extraction of the routed database; the new nets are short and have
-# none until the stage extracts again.
+# the kit's hold buffers whose delay at FF covers the miss, and only where
+# setup at SS keeps its margin. Parasitics are the eco stage's extraction of
+# the routed database; the new nets are short and have none until the stage
+# extracts again.
 
 source flow/util.tcl
 source flow/corners.tcl
@@ -37,20 +37,14 @@ proc pin_slack {pin scene side} {
 
 # Endpoints below the aim, with what each needs. The port references move
 # once the cells are in, which left port paths of the coder up to 0.7 ps
-# below the aim, so endpoints within 1 ps above it take a cell too. A port
-# path into a gated register of the top missed hold at SS alone, where the
-# clock's insertion grows faster than the data path, so every corner is read.
-# TT is sized by the FF delay, which is the smaller.
+# below the aim, so endpoints within 1 ps above it take a cell too.
 set misses {}
-foreach corner {FF TT SS} {
-  set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_target + 1.0}] -sort_by_slack]
-  foreach path_end $ends {
-    set name [get_full_name [[$path_end path] pin]]
-    dict set misses $name $corner [sta::time_sta_ui [$path_end slack]]
-  }
-  puts "[llength $ends] endpoints below [expr {$hold_target + 1.0}] ps of hold at $corner"
+foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_target + 1.0}] -sort_by_slack] {
+  set pin [[$path_end path] pin]
+  lappend misses [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
 }
+puts "[llength $misses] endpoints below [expr {$hold_target + 1.0}] ps of hold at FF"
 if {![llength $misses]} {
   set stream [open $reports/5_3_eco.txt a]
   puts $stream "hold cells     none needed"
@@ -73,26 +67,18 @@ global_route -start_incremental
 set inserted 0
 set skipped {}
 set touched {}
-dict for {name slacks} $misses {
+foreach miss $misses {
+  lassign $miss name slack
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     lappend skipped "$name (a port)"
     continue
   }
   set setup [pin_slack $pin SS max]
-  set need_fast 0.0
-  set need_slow 0.0
-  dict for {corner slack} $slacks {
-    set need [expr {$hold_target - $slack + 2.0}]
-    if {$corner eq "SS"} {
-      set need_slow [expr {max($need_slow, $need)}]
-    } else {
-      set need_fast [expr {max($need_fast, $need)}]
-    }
-  }
+  set need [expr {$hold_target - $slack + 2.0}]
   set cell {}
   foreach {master fast slow} $delay_cells {
-    if {$fast >= $need_fast && $slow >= $need_slow} {
+    if {$fast >= $need} {
       set cell $master
       break
     }

@@ -344,6 +344,17 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 23,728
      - 4,387
      - 77.6% (partitions count as macros)
+   * - 9989cf7, release 1.5, one build folder (partitions as release 1.4's)
+     - rfc_top
+     - final and GDS (SIGNOFF FAIL in slack: hold -3.5 ps at SS; run stopped in its DRC)
+     - +52.2
+     - 0
+     - +5.5 at FF, -9.2 at SS (flow)
+     - 0
+     - 0 router
+     - 23,824
+     - 4,386
+     - 77.6% (partitions count as macros)
 
 Records:
 
@@ -402,7 +413,8 @@ Records:
   commit cc32cf5, with its sign-off and release runs, own scripts, the cell classes and power of
   releases 1.3 and 1.4 side by side, the margins and the top's second build.
 - Release 1.5 (release-1.5.rst) gives the mend of the abort beat after a reset of clk_core that
-  follows a reset of clk_fab, the first layout of its top, whose sign-off failed on one hold
-  endpoint at SS, and the eco stage's reading of hold at every corner.
+  follows a reset of clk_fab, the layout of its top, whose sign-off failed on one hold endpoint at
+  SS, and an eco stage that read hold at every corner, whose route stopped and which was taken
+  back.
 
 The layout pictures of the placed levels are in images/.

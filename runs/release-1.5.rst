@@ -18,8 +18,8 @@ Build
 The machine was new, so every level was built again in one build folder of one checkout, at the
 Makefile's thread counts. The partitions and the ECO coder were built from an empty folder by
 ``make -j3 views-rfc_coder views-rfc_frontend views-rfc_coder_eco``, and the top by ``make
-views-rfc_top``. Each level was signed off with ``signoff run --record`` through its make target
-(partitions three cores each). This is not one ``make signoff`` from an empty folder of a fresh
+views-rfc_top``. Each partition was signed off with ``signoff run --record`` through its make target
+(three cores each), and each top by the same command with seven and six cores. This is not one ``make signoff`` from an empty folder of a fresh
 clone, as releases 1.1 to 1.4 were, because that recipe takes about five hours in sequence.
 
 The partitions' inputs are release 1.4's. Their sign-off figures and layout pictures are the same
@@ -52,7 +52,56 @@ Every other check of the two runs that had ended passed (25 of rfc_top's, lock t
 mutants, and 23 of rfc_top_eco's, the frozen check included). Both runs were stopped in their DRC
 once the slack check had failed.
 
-The eco stage now reads hold at FF, TT and SS, and sizes each delay cell to cover the miss at every
-corner that has one, by the cell's delay at SS for a miss there and at FF otherwise
-(flow/hold_insert.tcl). The partitions have no endpoint within 7 ps of their aim at TT or SS (their
-worst are +18.5 ps and more), so the change inserts the same cells there.
+An eco stage that read hold at FF, TT and SS and sized each delay cell to cover the miss at every
+corner that had one (commit 355a0c3) was then tried. On the partitions it found no endpoint within
+7 ps of their aim at TT or SS, and their eco, final and GDS files came out byte for byte as before.
+On the top it found the one endpoint at TT and SS, but the route of its delay cell stopped after
+eight minutes with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_crossing.gen_entry\[1\].word\[100\]$_DFF_P_/SE does not have access point
+
+on a register beside the new cell, whose net the stage had not touched. The change was taken back
+(the stage judges hold at FF alone again), so the committed flow builds the first layout above,
+which does not pass sign-off. Destroying the wires of such a neighbour's net as well and routing
+again was not tried.
+
+.. image:: images/rfc_top_1.5_first_final.png
+
+Own scripts
+-----------
+
+The reset runs simulate the RTL and ran on the mended RTL of commit 9989cf7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``make reset-jitter``, ``make reset-chain``, ``make reset-overlap``, ``make reset-stall``,
+       ``make reset-stall-fab``, ``make reset-order``, ``make reset-sweep``
+     - PASS, 20, 2, 42, 102, 164, 280 and 2 runs (the sweep at every clk_core cycle)
+   * - ``make reset-overlap-fault``, ``make reset-chain-fault``, ``make reset-stall-fault``,
+       ``make reset-stall-fab-fault``, ``make reset-order-fault``
+     - PASS, each fault fails as required
+   * - ``make four-state``
+     - PASS on the RTL of every level and the coder's netlist; the front end's and the top's
+       netlists were not yet built when it ran, and it was not run again
+   * - ``make flat-timing`` on the first top
+     - FAIL at SS in both modes (hold -3.5 ps, above); PASS at TT (+4.8 ps) and FF (+7.8 ps)
+
+scan-flush, check-slvt, cell-classes, check-idle-power, check-final-floorplan and review-runs were
+not run on the new top. The test command ``.ci/run`` passed on a fresh clone of commit 68fb533
+with an empty HOME (17 min 43 s, beside the layout runs).
+
+What stays open
+---------------
+
+- The top of release 1.5 misses hold at SS by 3.5 ps on one scan input path, so rfc_top and
+  rfc_top_eco fail sign-off, and their DRC was not run to its end. Release 1.4 stays the last
+  release signed off at every level.
+- rfc_top:goals:all_levels_cells stays open (signoff/pending).
+- No release run (``signoff run --release``) was made for release 1.5, and its build was not
+  repeated in a second folder.

@@ -11,11 +11,12 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 Release 1.5 carries the mend of the abort beat that a reset of clk_core alone lost when rst_core_n
 fell just after the rise of rst_fab_n (commit 37c1b64, checked by the reset-order run). Its
 partitions and ECO coder are laid out as in release 1.4 and end in SIGNOFF PASS with release 1.4's
-figures. The first layout of its top failed sign-off's slack check on one hold endpoint at SS
-(-3.5 ps, the port scan_in[23] into a crossing entry's scan input), which the eco stage, judging
-hold at FF alone, had not seen. The eco stage now reads every corner, and the top laid out with
-that change has not yet been signed off at this commit (runs/release-1.5.rst). Until it is,
-release 1.4 is the release whose figures the table below gives.
+figures. Its top fails sign-off's slack check on one hold endpoint at SS (-3.5 ps, the port
+scan_in[23] into a crossing entry's scan input), in both revisions, and flat timing fails on the
+same path. An eco stage that read hold at every corner was tried, and its route stopped on a
+neighbouring register's pin access (DRT-1231), so it was taken back (runs/release-1.5.rst).
+Release 1.4 stays the last release signed off at every level, and the table below gives its
+figures.
 
 Release 1.4 is commit cc32cf5. On a fresh clone of it, in an empty build folder with an empty
 HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions in 18,371 s
@@ -84,7 +85,7 @@ release 1.5 all four.
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
-| 1.5 (in progress) | 37c1b64 and later | level by level in one build folder of a new machine (runs/release-1.5.rst) | none; the partitions and the ECO coder SIGNOFF PASS in recorded runs, the first top SIGNOFF FAIL on one hold endpoint at SS |
+| 1.5 (top not signed off) | 37c1b64 and later | level by level in one build folder of a new machine (runs/release-1.5.rst) | none; recorded runs SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco, and slack FAIL at rfc_top and rfc_top_eco on one hold endpoint at SS (runs stopped in their DRC) |
 | 1.4 | cc32cf5 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.4.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and rfc_top_eco; rfc_top's stopped before it ended (it cannot pass while its goal is open) |
 | 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top, rfc_coder_eco and rfc_top_eco |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
@@ -101,6 +102,12 @@ release 1.3's commit 66cbcff with an empty HOME (725 s, exit 0), and in CI on re
 
 ## Open items
 
+- rfc_top and rfc_top_eco of release 1.5 miss hold at SS by 3.5 ps on one endpoint (scan_in[23]
+  into u_crossing.gen_entry[12].word[119] SI), which the eco stage, judging hold at FF alone, does
+  not see. Reading every corner there inserted a delay cell whose route stopped with DRT-1231 on a
+  neighbour's pin; rerouting that neighbour's net too was not tried. The new top's DRC, scan
+  flush, four-state netlist run, SLVT share, cell census, idle power and final floorplan checks
+  were not run (runs/release-1.5.rst).
 - rfc_top:goals:all_levels_cells stands in signoff/pending at 108,649 against a max of 101,416
   (the figure that stands for 125,000 placed cells). It counts synthesized logic only, so the
   buffers removed in layout leave it as it was, and the coder mapped for area, which met it, broke
