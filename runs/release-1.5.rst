@@ -64,8 +64,10 @@ eight minutes with
 
 on a register beside the new cell, whose net the stage had not touched. The change was taken back
 (the stage judges hold at FF alone again), so the committed flow builds the first layout above,
-which does not pass sign-off. Destroying the wires of such a neighbour's net as well and routing
-again was not tried.
+which does not pass sign-off. A variant of that stage, run on a copy of the top's build outside
+the repository, also destroyed and routed again the signal nets of every cell within 2 um of the
+new cell (116 nets), and stopped on the same pin after 16 minutes. The new cell's place itself
+therefore takes that pin's access, and a place further from the register was not tried.
 
 .. image:: images/rfc_top_1.5_first_final.png
 

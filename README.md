@@ -105,7 +105,8 @@ release 1.3's commit 66cbcff with an empty HOME (725 s, exit 0), and in CI on re
 - rfc_top and rfc_top_eco of release 1.5 miss hold at SS by 3.5 ps on one endpoint (scan_in[23]
   into u_crossing.gen_entry[12].word[119] SI), which the eco stage, judging hold at FF alone, does
   not see. Reading every corner there inserted a delay cell whose route stopped with DRT-1231 on a
-  neighbour's pin; rerouting that neighbour's net too was not tried. The new top's DRC, scan
+  neighbour's pin, also when the nets of every cell within 2 um were routed again; a place for
+  the cell further from that register was not tried. The new top's DRC, scan
   flush, four-state netlist run, SLVT share, cell census, idle power and final floorplan checks
   were not run (runs/release-1.5.rst).
 - rfc_top:goals:all_levels_cells stands in signoff/pending at 108,649 against a max of 101,416
