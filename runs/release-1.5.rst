@@ -95,8 +95,8 @@ The reset runs simulate the RTL and ran on the mended RTL of commit 9989cf7:
      - FAIL at SS in both modes (hold -3.5 ps, above); PASS at TT (+4.8 ps) and FF (+7.8 ps)
 
 scan-flush, check-slvt, cell-classes, check-idle-power, check-final-floorplan and review-runs were
-not run on the new top. The test command ``.ci/run`` passed on a fresh clone of commit 68fb533
-with an empty HOME (17 min 43 s, beside the layout runs).
+not run on the new top. The test command ``.ci/run`` passed on fresh clones of commits 68fb533 (17 min 43 s)
+and 202c66c, each with an empty HOME and beside the layout runs.
 
 What stays open
 ---------------
