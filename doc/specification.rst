@@ -693,14 +693,18 @@ the spine.
 Hold repair after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage after detailed routing extracts the routed wires and times hold at FF against the port
-references that sign-off takes at that corner, found in a session with the fast views alone. With
+The stage after detailed routing extracts the routed wires and times hold at FF, TT and SS against
+the port references that sign-off takes at FF, found in a session with the fast views alone. With
 every corner loaded, a session picks the register nearest the mean at all three at once, and read
 the coder's port paths up to 5 ps better than sign-off does. An endpoint below the aim (+6 ps in a
-partition, +5 ps at the top) first gets a delay cell at its load pin: the smallest hold buffer
-(HB1xp67 to HB4xp67) whose delay at FF covers the miss, placed beside the pin where setup at SS
-keeps 30 ps, with every other cell locked. The nets that changed are routed again in the same
-session, and the result is extracted again. What is left is then repaired without moving a cell
+partition, +5 ps at the top) at any corner first gets a delay cell at its load pin: the smallest
+hold buffer (HB1xp67 to HB4xp67) whose delay covers the miss at each corner that has one (TT sized
+by the FF delay), placed beside the pin where setup at SS keeps 30 ps, with every other cell
+locked. A miss at SS alone arises where the capturing register sits behind a clock gate whose
+insertion grows from FF to SS faster than the data path. The nets that changed are routed again in
+the same session, and the result is extracted again. Where that route stops on a pin without an
+access point (DRT-1231), the stage starts it again in a new session with that pin's net also
+routed again from scratch, up to four attempts. What is left at FF is then repaired without moving a cell
 or a wire: a buffer on the failing path is swapped for a hold buffer of the same threshold flavor
 that is no wider, and only where the new cell adds no metal within 36 nm of any via pad on it or
 beside it, and each pad still touches its pin over at least the same overlap and keeps 18 nm from

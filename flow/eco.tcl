@@ -25,10 +25,10 @@ set stream [open $reports/5_3_eco.txt w]
 puts $stream "routed         $misses"
 close $stream
 
-# Hold below the aim at FF is mended first by delay cells at the load pins
-# and a route of the nets that they changed (flow/hold_insert.tcl), extracted
-# again, and then by cell swaps (flow/hold_swap.tcl), each in a session of
-# its own. Both judge hold against the port references that sign-off takes
+# Hold below the aim at FF, TT or SS is mended first by delay cells at the
+# load pins and a route of the nets that they changed
+# (flow/hold_insert.tcl), extracted again, and then hold at FF by cell swaps
+# (flow/hold_swap.tcl), each in a session of its own. Both judge hold against the port references that sign-off takes
 # at FF (flow/references.tcl): with every corner loaded, a session read the
 # coder's port paths 5 ps better than sign-off. A partition keeps 6 ps, since
 # flat timing read hold inside a block 4 to 6 ps worse than the block's own
@@ -42,7 +42,25 @@ proc session {script args} {
 set routed 5_2_route
 file delete -force $build/5_3_insert.odb
 session references ROUTED=$routed
-session hold_insert ROUTED=$routed REFERENCES=$build/$routed.references HOLD_TARGET=$hold_target
+# A route that stops on a pin without an access point is started again in a
+# new session, with that pin's net routed again as well; four attempts at most.
+set access_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {session hold_insert ROUTED=$routed REFERENCES=$build/$routed.references \
+    HOLD_TARGET=$hold_target ACCESS_PINS=$access_pins} message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![file exists $build/5_3_insert.access]} {
+    error "hold cells, attempt $attempt: $message"
+  }
+  set stream [open $build/5_3_insert.access]
+  set pins [read $stream]
+  close $stream
+  file delete $build/5_3_insert.access
+  puts "hold cells, attempt $attempt: pins without an access point: $pins"
+  lappend access_pins {*}$pins
+}
 if {[file exists $build/5_3_insert.odb]} {
   set routed 5_3_insert
   session extract ROUTED=$routed
