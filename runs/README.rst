@@ -355,6 +355,17 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 23,824
      - 4,386
      - 77.6% (partitions count as macros)
+   * - bfa9c60, release 1.5, the first layout's routed top through the new eco stage
+     - rfc_top
+     - final and GDS (SIGNOFF OPEN on the size goal alone; the ECO top built on it SIGNOFF FAIL on the levels check alone)
+     - +52.3
+     - 0
+     - +6.8 at FF, +23.6 at SS (flow)
+     - 0
+     - 0 router
+     - 23,825
+     - 4,386
+     - 77.6% (partitions count as macros)
 
 Records:
 
@@ -414,7 +425,8 @@ Records:
   releases 1.3 and 1.4 side by side, the margins and the top's second build.
 - Release 1.5 (release-1.5.rst) gives the mend of the abort beat after a reset of clk_core that
   follows a reset of clk_fab, the layout of its top, whose sign-off failed on one hold endpoint at
-  SS, and an eco stage that read hold at every corner, whose route stopped and which was taken
-  back.
+  SS, the cause of the stop of an eco stage that read hold at every corner, and the top laid out
+  again by the eco stage that reads every corner and routes again the nets of the pins that stop
+  its route, with its sign-off runs and own scripts.
 
 The layout pictures of the placed levels are in images/.

@@ -62,14 +62,87 @@ eight minutes with
 
    [ERROR DRT-1231] Pin u_crossing.gen_entry\[1\].word\[100\]$_DFF_P_/SE does not have access point
 
-on a register beside the new cell, whose net the stage had not touched. The change was taken back
-(the stage judges hold at FF alone again), so the committed flow builds the first layout above,
-which does not pass sign-off. A variant of that stage, run on a copy of the top's build outside
-the repository, also destroyed and routed again the signal nets of every cell within 2 um of the
-new cell (116 nets), and stopped on the same pin after 16 minutes. The new cell's place itself
-therefore takes that pin's access, and a place further from the register was not tried.
+on a register whose net the stage had not touched. The change was taken back (commit 202c66c) for
+a while. A variant of that stage, run on a copy of the top's build outside the repository, also
+destroyed and routed again the signal nets of every cell within 2 um of the new cell (116 nets),
+and stopped on the same pin after 16 minutes. The cause of that stop is in the next section: the
+register lies 13 um from the new cell, and the new cell's place was not the cause.
 
 .. image:: images/rfc_top_1.5_first_final.png
+
+Cause of the route's stop
+-------------------------
+
+Runs on a scratch copy of the top's routed database, outside the repository, with the eco stage of
+commit 355a0c3 at 10 threads:
+
+- The stage put one HB1xp67 (hold_eco3832) at (297.702, 99.900) um, beside the capturing register
+  u_crossing.gen_entry[12].word[119] at (297.270, 99.360) um. The register that the route named,
+  u_crossing.gen_entry[1].word[100], lies at (310.986, 102.600) um, 13 um away, and its SE pin is
+  on a scan-enable net of 43 pins (net2613).
+- ``pin_access`` on the database with the new cell placed gave a preferred access point to every
+  one of the 89,263 signal pins of its standard cells, so no place had taken a pin's access.
+  OpenROAD's detailed router raises DRT-1231 where a worker that routes a net again holds none of
+  that pin's access points inside its route box (FlexDRWorker::initNet_term_helper).
+- With net2613 also destroyed and routed from scratch, the route passed that register and stopped
+  after 15 minutes on the SE pin of u_crossing.gen_entry[15].word[116], on a second scan-enable
+  net (net2616, 56 pins) whose pins reach to 298.3 um, beside the new cell.
+- With both nets destroyed and routed from scratch, the route ended with no violation (28 minutes,
+  beside two partition runs).
+
+Second layout of the top
+------------------------
+
+The eco stage of commit bfa9c60 reads hold at FF, TT and SS as commit 355a0c3 did, and where the
+hold cells' route stops with DRT-1231 it writes the pin down, and starts the route again in a new
+session with the nets of the pins named so far routed from scratch as well (four attempts at
+most). ``make views-rfc_top`` then rebuilt the top's eco, final and views stages on the routed
+database of the first layout (eco 3,155 s at 10 threads, beside a run of the test command):
+
+.. code-block:: text
+
+   hold cells, attempt 1: pins without an access point: {u_crossing.gen_entry\[1\].word\[100\]$_DFF_P_/SE}
+   hold cells, attempt 2: pins without an access point: {u_crossing.gen_entry\[15\].word\[116\]$_DFF_P_/SE}
+   routed again from scratch: net2613, on u_crossing.gen_entry\[1\].word\[100\]$_DFF_P_/SE
+   routed again from scratch: net2616, on u_crossing.gen_entry\[15\].word\[116\]$_DFF_P_/SE
+   hold cells     1 inserted at load pins, 0 left to the swaps for setup
+   after cells    setup 52.3 ps at SS, hold 6.8 ps at FF, 0 slew and 0 capacitance misses
+   after swaps    setup 52.3 ps at SS, hold 7.8 ps at FF (were 52.3, 7.8)
+
+The third attempt's route ended with no violation. The final stage's report reads 23,825 cells with
+865 hold buffers, setup +52.3 ps at SS and hold +6.8 ps at FF, +16.7 ps at TT and +23.6 ps at SS,
+in the flow's session with every corner loaded. The partitions' eco stages ran again under the new
+stage and wrote their eco, final, GDS and views files byte for byte as before, save the date line
+of the SPEF; the ECO coder's layout stage ran again on its unchanged base.
+
+.. image:: images/rfc_top_1.5_final.png
+
+Sign-off of the second layout, with ``signoff run --record`` at 7 cores (rfc_top) and 6 cores
+(rfc_top_eco), side by side:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 199 s
+   PASS  mutants      2 of 2 items passed, 2203 s
+   PASS  drc          3 of 3 items passed, 5365 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail all_levels_cells: 1.0873e+05 (at most 1.0142e+05) [open: ...]
+   SIGNOFF OPEN rfc_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail rfc_coder: build/signoff/rfc_coder_eco/report.json says PASS, but changed since: build/eco/rtl/rfc_top_crossing.sv
+   SIGNOFF FAIL rfc_top_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+rfc_top's figures: setup +52.3 ps at SS, hold +7.8 ps at FF, +19.8 ps at TT and +29.3 ps at SS
+(both modes), port-register skew 28.0 ps, clock skew 144.1 ps, static IR drop 0.996%, 23,825
+placed cells. Its one open item is the design-size goal all_levels_cells, whose figure was
+108,649 in release 1.4 and is 108,733 on the mended RTL.
+
+rfc_top_eco's run passed every other check, the frozen check with no cell added or moved
+(eco_cells 0), slack and DRC among them (101 minutes). Its levels check failed because the ECO
+coder's recorded sign-off run (from the first layout's build) is older than the ECO RTL copy in
+build/eco/rtl, which was written again when the mended RTL came in; the copy's
+rfc_top_crossing.sv is the mended file, which the ECO coder does not hold. The ECO coder's
+sign-off was started again after this run, and rfc_top_eco was not run again as a whole.
 
 Own scripts
 -----------
@@ -89,21 +162,40 @@ The reset runs simulate the RTL and ran on the mended RTL of commit 9989cf7:
        ``make reset-stall-fab-fault``, ``make reset-order-fault``
      - PASS, each fault fails as required
    * - ``make four-state``
-     - PASS on the RTL of every level and the coder's netlist; the front end's and the top's
-       netlists were not yet built when it ran, and it was not run again
+     - PASS on the RTL of every level and the coder's netlist before the top was laid out; run
+       again on the second layout, PASS on the RTL and netlist of every level (the top's netlist
+       with 39,145 samples, 0 unknown)
    * - ``make flat-timing`` on the first top
      - FAIL at SS in both modes (hold -3.5 ps, above); PASS at TT (+4.8 ps) and FF (+7.8 ps)
+   * - ``make flat-timing`` on the second top
+     - PASS: setup +32.6 ps at SS, hold +29.3 ps at SS, +19.5 ps at TT and +7.8 ps at FF, in both
+       modes
+   * - ``make scan-flush`` on the second top
+     - PASS, 25 chains at the top (22,637 flops on them, the 8 reset synchronizer flops outside)
+   * - ``make check-slvt``
+     - PASS, SLVT 0.4% of the design's 124,515 cells (coder 0.6%, front end 0.0%, top 0.0%)
+   * - ``make cell-classes``
+     - 124,515 placed cells, 1,985 hold buffers (coder 179 a copy, front end 404, top 865)
+   * - ``make check-final-floorplan``
+     - FLOORPLAN CHECK PASS
+   * - ``make review-runs``
+     - ended with exit status 0 (its reports were not read again here)
+   * - ``make check-idle-power``
+     - PASS, idle standard-cell power 8.7% of load over the four coders, the front end and the top
+       (load 31.1 mW, idle 2.7 mW)
 
-scan-flush, check-slvt, cell-classes, check-idle-power, check-final-floorplan and review-runs were
-not run on the new top. The test command ``.ci/run`` passed on fresh clones of commits 68fb533 (17 min 43 s)
-and 202c66c, each with an empty HOME and beside the layout runs.
+These ran with two threads each, one after the other, beside the two sign-off runs. The test
+command ``.ci/run`` passed on fresh clones of commits 68fb533 (17 min 43 s), 202c66c and bfa9c60
+(21 min 29 s), each with an empty HOME and beside the layout runs.
 
 What stays open
 ---------------
 
-- The top of release 1.5 misses hold at SS by 3.5 ps on one scan input path, so rfc_top and
-  rfc_top_eco fail sign-off, and their DRC was not run to its end. Release 1.4 stays the last
-  release signed off at every level.
-- rfc_top:goals:all_levels_cells stays open (signoff/pending).
+- rfc_top:goals:all_levels_cells stays open (signoff/pending), at 108,733 on this release's RTL.
 - No release run (``signoff run --release``) was made for release 1.5, and its build was not
   repeated in a second folder.
+- The partitions' sign-off runs are those of the first layout's build, on files that the second
+  build wrote again byte for byte (save for the date line of the SPEF views); they were not run again.
+- ``make handoff-base`` stopped at rfc_coder in this build folder, since the coder's final stage
+  ran again with the same output and its views, left as they were, are older than its database
+  (README, Open items).

@@ -60,36 +60,36 @@ rfc_top,bench_idle_start_ns,14678.5
 rfc_top,bench_load_end_ns,9784.38
 rfc_top,bench_load_start_ns,4024.38
 rfc_top,bench_tile_cycles,192
-rfc_top,cell_area_um2,4387.21
+rfc_top,cell_area_um2,4385.53
 rfc_top,core_area_um2,72195.1
 rfc_top,die_area_um2,73407.8
 rfc_top,excepted_endpoints,634
 rfc_top,exceptions,12
-rfc_top,hold_slack_ns,0.006809
+rfc_top,hold_slack_ns,0.007814
 rfc_top,max_delays_ns,1.25
 rfc_top,period_ns,1.25
-rfc_top,power_mw,191.266
-rfc_top,setup_slack_ns,0.044222
-rfc_top,synth_cells,21169
-rfc_top,timed_endpoints,31050
-rfc_top,wire_length_um,233802
+rfc_top,power_mw,191.307
+rfc_top,setup_slack_ns,0.052286
+rfc_top,synth_cells,21284
+rfc_top,timed_endpoints,31066
+rfc_top,wire_length_um,236696
 rfc_top_eco,bench_cycles,13221
 rfc_top_eco,bench_idle_end_ns,16178.5
 rfc_top_eco,bench_idle_start_ns,14678.5
 rfc_top_eco,bench_load_end_ns,9784.38
 rfc_top_eco,bench_load_start_ns,4024.38
 rfc_top_eco,bench_tile_cycles,192
-rfc_top_eco,cell_area_um2,4387.21
+rfc_top_eco,cell_area_um2,4385.53
 rfc_top_eco,core_area_um2,72195.1
 rfc_top_eco,die_area_um2,73407.8
 rfc_top_eco,eco_cells,0
 rfc_top_eco,excepted_endpoints,634
 rfc_top_eco,exceptions,12
-rfc_top_eco,hold_slack_ns,0.006809
+rfc_top_eco,hold_slack_ns,0.007814
 rfc_top_eco,max_delays_ns,1.25
 rfc_top_eco,period_ns,1.25
-rfc_top_eco,power_mw,191.317
-rfc_top_eco,setup_slack_ns,0.044222
-rfc_top_eco,synth_cells,21169
-rfc_top_eco,timed_endpoints,31050
-rfc_top_eco,wire_length_um,233802
+rfc_top_eco,power_mw,191.359
+rfc_top_eco,setup_slack_ns,0.052286
+rfc_top_eco,synth_cells,21284
+rfc_top_eco,timed_endpoints,31066
+rfc_top_eco,wire_length_um,236696
