@@ -142,7 +142,9 @@ rfc_top_eco's run passed every other check, the frozen check with no cell added 
 coder's recorded sign-off run (from the first layout's build) is older than the ECO RTL copy in
 build/eco/rtl, which was written again when the mended RTL came in; the copy's
 rfc_top_crossing.sv is the mended file, which the ECO coder does not hold. The ECO coder's
-sign-off was started again after this run, and rfc_top_eco was not run again as a whole.
+sign-off then ran again (``signoff run --record`` at 12 cores, 9 min 56 s): SIGNOFF PASS, 29
+checks. ``signoff run --only levels`` of rfc_top_eco, in a folder of its own, then passed its levels
+check (2 of 2 items). rfc_top_eco was not run again as a whole, so it is not signed off in one run.
 
 Own scripts
 -----------
