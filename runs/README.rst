@@ -366,6 +366,17 @@ DRC column is the router's violation count, and the sign-off runs' KLayout DRC w
      - 23,825
      - 4,386
      - 77.6% (partitions count as macros)
+   * - 4feb86b, release 1.5, every level from an empty build folder
+     - rfc_top
+     - final and GDS (SIGNOFF OPEN on the size goal alone; the ECO top built on it SIGNOFF PASS)
+     - +52.3
+     - 0
+     - +7.8 at FF, +29.3 at SS (sign-off)
+     - 0
+     - 0 router
+     - 23,825
+     - 4,386
+     - 77.6% (partitions count as macros)
 
 Records:
 
@@ -427,6 +438,7 @@ Records:
   follows a reset of clk_fab, the layout of its top, whose sign-off failed on one hold endpoint at
   SS, the cause of the stop of an eco stage that read hold at every corner, and the top laid out
   again by the eco stage that reads every corner and routes again the nets of the pins that stop
-  its route, with its sign-off runs and own scripts.
+  its route, with its sign-off runs and own scripts, and the build of every level from an empty
+  folder, with its sign-off runs, release runs and own scripts.
 
 The layout pictures of the placed levels are in images/.

@@ -190,14 +190,105 @@ These ran with two threads each, one after the other, beside the two sign-off ru
 command ``.ci/run`` passed on fresh clones of commits 68fb533 (17 min 43 s), 202c66c and bfa9c60
 (21 min 29 s), each with an empty HOME and beside the layout runs.
 
+Build from an empty folder
+--------------------------
+
+The machine was replaced again and its build folder was empty, so commit 4feb86b, whose flow and
+RTL are those of commit bfa9c60, was built from an empty build folder at the Makefile's thread
+counts: ``make -j2 views-rfc_top views-rfc_coder_eco`` (172 minutes), then ``make
+views-rfc_top_eco``. Stage times from synthesis to views, with the machine shared by the other
+runs below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - synthesis to views (s)
+     - detailed route (s)
+     - eco (s)
+   * - rfc_coder
+     - 2,017
+     - 870
+     - 508
+   * - rfc_frontend
+     - 3,186
+     - 1,783
+     - 666
+   * - rfc_top
+     - 7,139
+     - 3,796
+     - 1,575
+   * - rfc_coder_eco (layout on the base coder)
+     - 889
+     -
+     -
+   * - rfc_top_eco (bound to the ECO coder's abstract)
+     - 206
+     -
+     -
+
+The top's router read 11,979 violations after its first pass and 0 at the end, as in the first
+layout, and its eco stage stopped on the same two pins and routed the hold cell in its third
+attempt:
+
+.. code-block:: text
+
+   hold cells, attempt 1: pins without an access point: {u_crossing.gen_entry\[1\].word\[100\]$_DFF_P_/SE}
+   hold cells, attempt 2: pins without an access point: {u_crossing.gen_entry\[15\].word\[116\]$_DFF_P_/SE}
+   hold cells     1 inserted at load pins, 0 left to the swaps for setup
+   after swaps    setup 52.3 ps at SS, hold 7.8 ps at FF (were 52.3, 7.8)
+
+The final report reads 23,825 cells with 865 hold buffers, setup +52.3 ps at SS and hold +6.8 ps
+at FF, +16.7 ps at TT and +23.6 ps at SS, and the top's layout picture is byte for byte the one
+above. Each level was signed off with ``signoff run --record`` through its make target, the
+partitions at three cores each as their views were built, rfc_top_eco at eight and rfc_top at six
+cores side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc_coder: 28 passed          setup +32.2 ps at SS, hold +5.7 ps at FF
+   SIGNOFF PASS rfc_frontend: 28 passed       setup +62.8 ps, hold +7.7 ps
+   SIGNOFF PASS rfc_coder_eco: 29 passed      setup +13.5 ps, hold +5.8 ps, eco_cells 35
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  frozen       13 of 13 items passed, 118 s
+   PASS  drc          3 of 3 items passed, 3171 s
+   SIGNOFF PASS rfc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF OPEN rfc_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+rfc_top_eco's run took 3,180 s and rfc_top's 3,873 s. Both tops read setup +52.3 ps at SS (from
+u_merge.tile_index[0] into u_merge.gen_receive[0].u_receive.count[3]), hold +7.8 ps at FF, +19.8
+ps at TT and +29.3 ps at SS in both modes, clk_core port-register skew 28.0 ps and clk_fab 17.6 ps
+at SS, and static IR drop 0.969% on VDD and 0.996% on VSS; rfc_top_eco's frozen check reads no
+change to the base top's placement, clock tree, pins, outline or layers M5 to M9 (eco_cells 0).
+rfc_top's one open item is all_levels_cells (108,733 against at most 101,416). The figures that
+these runs wrote to runs/signoff.csv are those already in it.
+
+The release runs (``make release-LEVEL``, four cores, one after the other beside the top's layout)
+ended in SIGNOFF PASS at rfc_coder (29 checks), rfc_frontend (29) and rfc_coder_eco (30).
+rfc_top_eco's release run had not ended when this record was written, so it has no verdict here.
+
+The project's own scripts ran on this build, one after the other at two threads beside the tops'
+sign-off runs: ``make reset-jitter``, ``reset-chain``, ``reset-overlap``, ``reset-stall``,
+``reset-stall-fab``, ``reset-order`` and ``reset-sweep`` passed (20, 2, 42, 102, 164 and 280 runs,
+and the sweep at every clk_core cycle), and each of their fault targets failed its fault as
+required; ``make flat-timing`` passed (setup +32.6 ps at SS, hold +29.3 ps at SS, +19.5 ps at TT
+and +7.8 ps at FF, in both modes); ``make scan-flush`` passed (25 chains, 22,637 flops);
+``make four-state`` passed on the RTL and netlist of every level; ``make check-slvt`` passed (0.4%
+of 124,515 cells); ``make cell-classes`` counted 124,515 placed cells; ``make check-idle-power``
+passed (8.7% of load; load 31.1 mW, idle 2.7 mW); ``make check-final-floorplan`` passed; ``make
+review-runs`` ended with exit status 0 (its reports were not read again here); and ``make
+handoff`` wrote both revisions' hand-off folders.
+
 What stays open
 ---------------
 
-- rfc_top:goals:all_levels_cells stays open (signoff/pending), at 108,733 on this release's RTL.
-- No release run (``signoff run --release``) was made for release 1.5, and its build was not
+- rfc_top:goals:all_levels_cells stays open (signoff/pending), at 108,733 on this release's RTL;
+  the pending row's text still gives release 1.4's 108,649.
+- rfc_top has no release run, since a release run bars the open goal. The build from an empty
+  folder was made level by level, not by one ``make signoff`` on a fresh clone, and was not
   repeated in a second folder.
-- The partitions' sign-off runs are those of the first layout's build, on files that the second
-  build wrote again byte for byte (save for the date line of the SPEF views); they were not run again.
-- ``make handoff-base`` stopped at rfc_coder in this build folder, since the coder's final stage
-  ran again with the same output and its views, left as they were, are older than its database
-  (README, Open items).
+- In the first layout's build folder, ``make handoff-base`` stopped at rfc_coder, since the
+  coder's final stage ran again with the same output and its views, left as they were, were older
+  than its database (README, Open items); the build from an empty folder did not meet it.

@@ -10,17 +10,17 @@ rfc_top, four copies of the partition rfc_coder and one rfc_frontend, with 28 SR
 
 Release 1.5 carries the mend of the abort beat that a reset of clk_core alone lost when rst_core_n
 fell just after the rise of rst_fab_n (commit 37c1b64, checked by the reset-order run). Its
-partitions and ECO coder are laid out as in release 1.4 and end in SIGNOFF PASS with release 1.4's
-figures. Its top was laid out again on them. That layout missed hold at SS by 3.5 ps on one
-endpoint (the port scan_in[23] into a crossing entry's scan input), which the eco stage, reading
-FF alone, did not see. The eco stage of commit bfa9c60 reads FF, TT and SS, and starts the hold
-cells' route again in a new session where it stops on a pin without an access point (DRT-1231),
-with that pin's net routed from scratch as well; it gave the endpoint one delay cell in its third
-attempt. On that top, rfc_top ends in SIGNOFF OPEN on its one open item, the design-size goal (28 checks passed, slack
-and DRC among them), and flat timing passes at every corner in both modes. rfc_top_eco's run passed 29
-checks and failed the levels check alone, since the ECO coder's sign-off record was older than the
-ECO RTL copy that it names (runs/release-1.5.rst). The table below still gives release
-1.4's figures; release 1.5's top figures are in its record.
+partitions and ECO coder are laid out as in release 1.4, with release 1.4's sign-off figures. Its
+top is laid out on them with the eco stage of commit bfa9c60, which reads hold at FF, TT and SS
+and, where the hold cells' route stops on a pin without an access point (DRT-1231), starts it
+again in a new session with that pin's net routed from scratch as well. Every level of both
+revisions was built from an empty build folder at commit 4feb86b, whose flow and RTL are those of
+commit bfa9c60, level by level on a new machine (runs/release-1.5.rst, section Build from an empty
+folder). There rfc_coder, rfc_frontend, rfc_coder_eco and rfc_top_eco end in SIGNOFF PASS in their
+recorded runs, rfc_top in SIGNOFF OPEN on its one open item, the design-size goal (28 checks
+passed, slack and DRC among them), and every one of the project's own scripts passes, flat timing
+at every corner in both modes among them. The table below still gives release 1.4's figures;
+release 1.5's top figures are in its record.
 
 Release 1.4 is commit cc32cf5. On a fresh clone of it, in an empty build folder with an empty
 HOME, `make -j3 signoff SIGNOFF_FLAGS=--record` built every level of both revisions in 18,371 s
@@ -89,7 +89,7 @@ release 1.5 all four.
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
-| 1.5 (ECO top not signed off) | bfa9c60 and later | level by level in one build folder of a new machine (runs/release-1.5.rst) | none; recorded runs SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco, SIGNOFF OPEN at rfc_top (its size goal), and SIGNOFF FAIL at rfc_top_eco on the levels check alone |
+| 1.5 | 4feb86b (flow and RTL of bfa9c60) | level by level in an empty build folder of a new machine (runs/release-1.5.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top_eco's not ended; none at rfc_top (its recorded run SIGNOFF OPEN on its size goal) |
 | 1.4 | cc32cf5 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.4.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and rfc_top_eco; rfc_top's stopped before it ended (it cannot pass while its goal is open) |
 | 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top, rfc_coder_eco and rfc_top_eco |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
@@ -112,8 +112,8 @@ release 1.3's commit 66cbcff with an empty HOME (725 s, exit 0), and in CI on re
   nets was not found.
 - scripts/handoff.sh judges a level's views by their date against its final database, while make
   redoes a stage by content: where the final stage runs again and writes the same database, the
-  views stage is skipped and the hand-off refuses the level as older. In release 1.5's build folder
-  this stopped make handoff-base at rfc_coder; a build from an empty folder does not meet it.
+  views stage is skipped and the hand-off refuses the level as older. A build from an empty folder
+  does not meet it (runs/release-1.5.rst).
 - rfc_top:goals:all_levels_cells stands in signoff/pending at 108,649 (108,733 on release 1.5's RTL; the
   pending row's text still gives the first figure) against a max of 101,416
   (the figure that stands for 125,000 placed cells). It counts synthesized logic only, so the
