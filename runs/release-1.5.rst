@@ -144,7 +144,8 @@ build/eco/rtl, which was written again when the mended RTL came in; the copy's
 rfc_top_crossing.sv is the mended file, which the ECO coder does not hold. The ECO coder's
 sign-off then ran again (``signoff run --record`` at 12 cores, 9 min 56 s): SIGNOFF PASS, 29
 checks. ``signoff run --only levels`` of rfc_top_eco, in a folder of its own, then passed its levels
-check (2 of 2 items). rfc_top_eco was not run again as a whole, so it is not signed off in one run.
+check (2 of 2 items). rfc_top_eco was not run again as a whole in that build folder; its whole run on the build
+from an empty folder is in the next section but one.
 
 Own scripts
 -----------
@@ -267,7 +268,8 @@ these runs wrote to runs/signoff.csv are those already in it.
 
 The release runs (``make release-LEVEL``, four cores, one after the other beside the top's layout)
 ended in SIGNOFF PASS at rfc_coder (29 checks), rfc_frontend (29) and rfc_coder_eco (30).
-rfc_top_eco's release run had not ended when this record was written, so it has no verdict here.
+rfc_top_eco's release run, at eleven cores once its recorded run had ended, ended in SIGNOFF PASS
+(31 checks, 1,819 s).
 
 The project's own scripts ran on this build, one after the other at two threads beside the tops'
 sign-off runs: ``make reset-jitter``, ``reset-chain``, ``reset-overlap``, ``reset-stall``,
@@ -280,6 +282,9 @@ of 124,515 cells); ``make cell-classes`` counted 124,515 placed cells; ``make ch
 passed (8.7% of load; load 31.1 mW, idle 2.7 mW); ``make check-final-floorplan`` passed; ``make
 review-runs`` ended with exit status 0 (its reports were not read again here); and ``make
 handoff`` wrote both revisions' hand-off folders.
+
+The test command ``.ci/run`` passed on a fresh clone of commit 663f0a6, which carries this record
+but not its release run of rfc_top_eco, with an empty HOME (650 s, beside that release run).
 
 What stays open
 ---------------

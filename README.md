@@ -89,7 +89,7 @@ release 1.5 all four.
 
 | release | commit | how it was built | release runs |
 |---|---|---|---|
-| 1.5 | 4feb86b (flow and RTL of bfa9c60) | level by level in an empty build folder of a new machine (runs/release-1.5.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend and rfc_coder_eco; rfc_top_eco's not ended; none at rfc_top (its recorded run SIGNOFF OPEN on its size goal) |
+| 1.5 | 4feb86b (flow and RTL of bfa9c60) | level by level in an empty build folder of a new machine (runs/release-1.5.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and rfc_top_eco; none at rfc_top (its recorded run SIGNOFF OPEN on its size goal) |
 | 1.4 | cc32cf5 | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.4.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_coder_eco and rfc_top_eco; rfc_top's stopped before it ended (it cannot pass while its goal is open) |
 | 1.3 | 66cbcff | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.3.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top, rfc_coder_eco and rfc_top_eco |
 | 1.2 | 58124bb | one make signoff in an empty folder of a fresh clone, empty HOME (runs/release-1.2.rst) | SIGNOFF PASS at rfc_coder, rfc_frontend, rfc_top and rfc_coder_eco; rfc_top_eco SIGNOFF FAIL on exactly the frozen and goals checks of its two 'tool:' rows, 29 checks passed |
