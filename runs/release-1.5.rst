@@ -145,7 +145,7 @@ rfc_top_crossing.sv is the mended file, which the ECO coder does not hold. The E
 sign-off then ran again (``signoff run --record`` at 12 cores, 9 min 56 s): SIGNOFF PASS, 29
 checks. ``signoff run --only levels`` of rfc_top_eco, in a folder of its own, then passed its levels
 check (2 of 2 items). rfc_top_eco was not run again as a whole in that build folder; its whole run on the build
-from an empty folder is in the next section but one.
+from an empty folder is in the section Build from an empty folder.
 
 Own scripts
 -----------
